@@ -9,12 +9,9 @@ module dme_reset_sync (
 
   logic [2:0] stage;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 3'b000;
-    end else begin
-      stage <= {stage[1:0], 1'b1};
-    end
+  // The port is sampled for assertion as well as release, so the domain enters and leaves reset on a clock edge.
+  always_ff @(posedge clk) begin
+    stage <= {stage[1:0], rst_in_n};
   end
 
   // Scan shift drives the reset straight from the port, so that it is controllable
