@@ -1,0 +1,925 @@
+==========================
+Copper-DME specification
+==========================
+
+Copper-DME measures how the printed web has shifted against its reference
+image, for one 1,024-pixel lane of the inspection line-scan camera. Every 64
+camera lines the frame store delivers a row of 32 scan tiles of 32x32 pixels
+and the matching 40x40 reference windows. For each tile we correlate the scan
+tile with the centre of its reference window by phase correlation and fit the
+correlation peak to a sub-pixel shift. Over three tile rows we reject outliers
+and relax a smooth mesh of shifts, and we then resample a second pass of the
+reference windows through that mesh. The warped reference and the mesh nodes
+go to the defect comparator.
+
+The block is one flat level, ``copper_dme``, in IHP SG13G2. It holds about
+35,000 placed cells (an estimate until synthesis) and twelve single-port SRAM
+macros. The base revision signs off at 128 MHz. Timing ECO rounds on the routed
+base raise it to 133 MHz for the faster camera without an RTL change, so the
+RTL is pipelined for 7.52 ns from the start.
+
+The ports, stream protocols and registers are specified in *Copper-DME
+interface*. This document gives the architecture, the numerics and the
+physical plan.
+
+Rates and cycle budgets
+=======================
+
+The throughput target comes from the faster camera at the ECO clock, because
+the ECO changes no RTL and the base revision must already keep up with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - figure
+     - value
+     - derivation
+   * - main period, base
+     - 7.8125 ns
+     - 128 MHz
+   * - main period, ECO
+     - 7.52 ns
+     - 133 MHz, 3.9% above the base
+   * - tile row, 41,000 lines/s at 7.52 ns
+     - 207,577 cycles
+     - 64 / 41,000 s = 1,561.0 µs, divided by 7.52 ns
+   * - tile row, 38,000 lines/s at 7.8125 ns
+     - 215,579 cycles
+     - 64 / 38,000 s = 1,684.2 µs, divided by 7.8125 ns
+   * - row budget (``row_cycles``)
+     - 207,500 cycles
+     - the faster camera, rounded down
+   * - tile budget (``tile_cycles``)
+     - 6,400 cycles
+     - customer requirement
+   * - 32 tiles at the tile budget
+     - 204,800 cycles
+     - leaves 2,700 cycles (1.3%) of the row budget
+   * - tile schedule, six passes
+     - 6,144 cycles
+     - 6 x 1,024 samples, one a cycle
+   * - tile schedule with the drain
+     - about 6,250 cycles
+     - one pipeline drain of about 60 cycles, 150 cycles (2.3%) under budget
+   * - mesh fit, two units
+     - about 4,100 cycles
+     - median pass of about 1,000 cycles, then K x 32 x 3 = 3,072 at K = 32
+   * - warp, one tile
+     - at most 6,000 cycles
+     - 1,024 pixels, target 1,100 to 4,200 cycles
+
+The two throughput figures are measured by the testbench in steady state with
+every stream valid and every ready high:
+
+- ``tile_cycles`` is the longest interval between the raw shifts of
+  consecutive tiles, at most 6,400.
+- ``row_cycles`` is the interval between the last raw shifts of consecutive
+  32-tile rows, at most 207,500.
+
+The mesh fit and the warp run beside the next row's tiles and never stall the
+transform engine. The warp of row R−3 can start only after the fit of frame R
+ends, so 32 warps at their limit end about 4,100 + 32 x 6,000 = 196,100 cycles
+into the frame, 11,400 cycles inside the row budget. The streams are lightly
+loaded. Per tile the frame store sends 128 beats on ``st_`` and 400 on ``rw_``
+(a correlation window and a warp window), which is 6.3% of 6,400 cycles on the
+busier stream, and the comparator takes 128 beats on ``wr_`` and one on
+``mn_``.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - clock
+     - base period
+     - ECO period
+     - use
+   * - ``clk``
+     - 7.8125 ns
+     - 7.52 ns
+     - every unit, the stream ports, the SRAMs
+   * - ``cfg_clk``
+     - 15.625 ns
+     - 15.04 ns
+     - register file, AXI4-Lite port, ``irq``
+
+``cfg_clk`` runs at half the main frequency from the same source, with its
+rising edges aligned to every other rising edge of ``clk``. The two clocks are
+related and timed together. Every path between them is a timed path of one
+main period, so the crossings carry no data synchronisers. There is no
+asynchronous clock.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each port goes through its own synchroniser (``dme_reset_sync``), a chain of
+three flops clocked by the domain that samples the port for assertion and for
+release alike. The second stage gives ``rst_early_n`` and the third gives
+``rst_sync_n``, which drives the asynchronous reset pins of the domain's
+flops. Every flop of a domain therefore enters and leaves reset on a clock
+edge.
+
+Port output flops and flops whose outputs cross to the other domain are
+cleared through their D input while ``rst_early_n`` is low, one cycle before
+``rst_sync_n`` asserts. They also carry the asynchronous reset, but it arrives
+when their output is already 0, so a reset-to-Q arc never changes a port or a
+crossing signal. This keeps every port change at a clock edge, where the port
+budgets time it.
+
+Each domain has an alive flag (``clk_alive``, ``cfg_alive``), a crossing flop
+that is 0 in reset and rises in the second cycle after ``rst_sync_n``
+releases. The timeline at the port, counting edges of the domain's own clock
+from the first edge that samples the port low, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - event
+   * - 1
+     - first synchroniser stage low
+   * - 2
+     - ``rst_early_n`` low
+   * - 3
+     - port and crossing flops cleared, alive flag 0, ``rst_sync_n`` low
+   * - r + 2
+     - ``rst_sync_n`` high, where edge r is the first to sample the port high
+   * - r + 3
+     - alive flag 1, ports may accept a transfer
+
+The minimum reset length at the port is four cycles of the domain's own clock
+(``rst_n`` 4 ``clk`` cycles, ``cfg_rst_n`` 4 ``cfg_clk`` cycles). We chose it
+from the crossing that is slowest to clear:
+
+- A ``clk`` reset of four cycles keeps ``clk_alive`` low for five ``clk``
+  cycles (edges 3 to 8). That spans at least two ``cfg_clk`` edges, so the
+  ``cfg_clk`` side sees the ``clk`` domain in reset at least once and re-loads
+  every receiver of a ``clk`` signal.
+- A ``cfg_clk`` reset of four cycles keeps ``cfg_alive`` low for five
+  ``cfg_clk`` cycles, ten ``clk`` cycles.
+- Every pipeline and handshake of a domain has an asynchronous reset on
+  ``rst_sync_n`` or is cleared with the port flops, so one cycle of
+  ``rst_sync_n`` clears it. The SRAM contents are not cleared. Every
+  structure that could read them (buffer full flags, RS and FM row slots,
+  the mesh history) carries a valid flag that is cleared.
+
+The two resets may be asserted together or alone, in either order and with
+any overlap. While a domain is in reset none of its ports accepts a transfer.
+The ready and valid outputs of that domain are low (``st_ready``,
+``rw_ready``, ``wr_valid`` and ``mn_valid`` in ``clk``, the AXI ready and
+response valid outputs and ``irq`` in ``cfg_clk``).
+
+Reset of one domain alone
+-------------------------
+
+Every receiver register of a crossing signal (a toggle follower or a status
+copy) is re-loaded from its sender, with no event, in the receiver's first
+cycle after its own release and in every cycle in which the sender's alive
+flag is 0. A reset of one domain therefore neither fires an event that nobody
+raised nor loses one that was raised before it.
+
+A reset of ``clk`` alone has these effects:
+
+- The loader, the transform engine, the peak fitter, the mesh fitter, the
+  warp and the ``mn_`` reader return to idle. Buffers are empty, the RS and FM
+  row slots are invalid and the mesh history of the previous fit is gone.
+- The counters TILE_COUNT, CLAMP_COUNT and DROP_COUNT, which live in
+  ``clk``, read 0 afterwards.
+- The register file keeps every configuration value and every sticky error
+  bit. A read of a ``clk``-sourced status register during the reset returns
+  that register's reset value.
+- AXI writes are held off until ``clk_alive`` is seen again in ``cfg_clk``.
+  Reads are served throughout.
+- In its first cycle after release the ``clk`` side copies the whole
+  configuration from the register file, so the first tile uses the values
+  last written.
+- The first tag seen on each input stream after release is discarded, and
+  no fit commits before three complete rows have been seen, so the first
+  rows after a reset give no output on ``mn_`` and their warp windows are
+  dropped.
+
+A reset of ``cfg_clk`` alone has these effects:
+
+- Every register returns to its reset value, ERRORS and IRQ_ENABLE included,
+  and ``irq`` is low.
+- The ``clk`` units keep running. While ``cfg_alive`` is 0 the ``clk``
+  shadow of the configuration follows the register file, so tiles and fits
+  that start after the reset use the reset values. A tile or fit in flight
+  keeps the values it sampled at its start.
+- Error events raised in ``clk`` while ``cfg_clk`` is in reset are not
+  recorded. The counters keep counting and read their live values afterwards.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 128 or 133 MHz, ``cfg_clk`` half of it
+   * - ``shift``
+     - 1
+     - 1
+     - both clocks 25 MHz (40 ns)
+
+``test_mode`` bypasses both reset synchronisers, so reset is controlled from
+the ports, and opens every clock gate. There is no other mode. Every flop is a
+scan flop. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``cfg_clk`` flops, no
+chain mixes clocks, and the chains of one domain are balanced in length. The
+scan ports stand in the RTL with ``scan_out`` tied low and are stitched by
+location after the first global placement.
+
+Clock gating
+------------
+
+Each unit that idles has its own clock gate, ``sg13g2_slgcp_1`` behind the
+wrapper ``dme_clock_gate``, with its test enable on ``test_mode``. The gated
+units are the transform engine with the normalizer, the peak fitter, each
+mesh node unit (idle about 98% of a row), the warp and the loader's write
+side. An SRAM's ``A_MEN`` is low whenever its bank is idle.
+
+Units and data flow
+===================
+
+The data flow runs from the West edge to the East edge, through three logic
+bands stacked between the macro rows.
+
+#. **Tile loader** (``dme_loader``). It accepts both West streams, frames
+   tiles and windows by their tag, and writes scan tiles to ST0 and ST1,
+   correlation windows to RW0 and RW1 and warp windows to WW0 and WW1. Each
+   pair is double-buffered. A full buffer belongs to its reader until the
+   reader releases it.
+#. **Transform engine** (``dme_engine``, ``dme_fft32``). One radix-2²
+   single-path delay-feedback 32-point FFT, 16-bit complex, one sample a cycle
+   in and out, forward and inverse. It never stalls inside a pass. It writes
+   both spectra to the four spectrum banks S0 to S3 and streams the
+   correlation surface into the peak fitter.
+#. **Cross-power normalizer** (``dme_normalizer``). For each bin it forms the
+   scan spectrum times the conjugate reference spectrum and scales it to unit
+   magnitude with a CORDIC, one bin a cycle, straight into the inverse row
+   pass. A bin below the programmed floor gives 0.
+#. **Peak fitter** (``dme_peak_fitter``). It tracks the maximum of the
+   inverse column pass as it streams, keeps column 0, the previous column and
+   the current column of the real surface (about 1,500 flops) for the four
+   neighbours, fits a parabola in x and y, and writes one raw shift a tile to
+   RS. Its division overlaps the next tile.
+#. **Mesh fitter** (``dme_mesh_fitter``, ``dme_mesh_median``,
+   ``dme_mesh_unit``). At the start of each frame it reads three rows of raw
+   shifts, rejects low-quality shifts and outliers against the 3x3 median,
+   relaxes the mesh for K sweeps on ``N_MESH_UNITS`` units (2) and commits the
+   middle row to FM.
+#. **Backward warp** (``dme_warp``). During frame R it warps row R−3, whose
+   mesh row and both neighbouring rows are final. It interpolates the
+   displacement bilinearly from the four surrounding mesh nodes, clamps it to
+   ±4 pixels, resamples the warp window bilinearly and sends 8 pixels a beat
+   on ``wr_``.
+#. **Mesh-node reader** (``dme_mn_reader``). It reads each committed FM row and
+   sends its nodes on ``mn_``, independently of ``wr_``.
+#. **Register file** (``dme_regfile``, ``dme_cfg_bridge``). The AXI4-Lite
+   slave in ``cfg_clk``, with the configuration shadow, the error toggles and
+   the counter copies that cross to and from ``clk``.
+
+``N_MESH_UNITS`` is the sizing parameter of the block. It can be 1 to 4 and
+is set to 2. The mesh node units hold their share of the three-row mesh state
+in registers and set most of the logic area.
+
+Tile schedule
+-------------
+
+One transform engine does six passes of 1,024 samples a tile, in this order:
+
+#. scan rows (ST to S0 and S1)
+#. reference rows (RW centre to S2 and S3)
+#. scan columns (S0 and S1 in place)
+#. reference columns (S2 and S3 in place)
+#. inverse rows, fed from S0 to S3 through the normalizer, back to S0 and S1
+#. inverse columns, from S0 and S1 into the peak fitter
+
+Interleaving scan and reference hides the drain between a row pass and the
+column pass that reads its results. The next tile's scan rows start in the
+banks freed by the inverse row pass. One pipeline drain of about 60 cycles
+remains, before the inverse rows, so a tile takes about 6,250 cycles.
+
+Row passes read and write whole words (two samples) and keep each bank busy
+about half the time. A column pass reads one sample of each word and writes
+single samples in bit-reversed order, so its two banks are busy every cycle.
+Reads have priority, and an 8-entry write queue for each bank absorbs the
+writes (every 32 cycles a bank gets 16 reads and 16 writes). The cross-power
+pass reads a scan bank and a reference bank in the same cycle, which is the
+128-bit read bus from the spectrum banks into the engine. The testbench
+asserts that no write queue overflows.
+
+Numerics
+========
+
+Every value below is an integer, and RTL and reference model agree on it bit
+for bit. ``>>>`` is an arithmetic shift right, which floors. ``rnd2(v)`` is
+``(v + 1) >>> 1`` on each component.
+
+FFT pass
+--------
+
+One pass transforms 32 complex samples x[0..31] of 16-bit signed components.
+We write the input index as n = 16·n1 + 8·n2 + n3 with n3 in 0..7. The
+pipeline is BF1 (span 16), BF2 (span 8, −j), twiddle 1, BF1 (span 4), BF2
+(span 2, −j), twiddle 2, and a last butterfly of span 1. Samples enter in
+natural order, one a cycle, and leave in bit-reversed order, so output
+position P holds X[bitrev5(P)]. Every one of the five butterfly stages halves
+with ``rnd2``. The ±j rotation is exact.
+
+::
+
+    stage 1, span 16, j = 0..15:
+        y[j]    = rnd2(x[j] + x[j+16])
+        y[j+16] = rnd2(x[j] - x[j+16])
+
+    stage 2, span 8, half h = 0, 1, j = 0..7:
+        a = y[16h+j],  b = y[16h+j+8]
+        if h == 1:  b = mulj(b)
+        z[16h+j]   = rnd2(a + b)
+        z[16h+j+8] = rnd2(a - b)
+
+    mulj(b), forward:  (b.im, -b.re)        (-j * b)
+    mulj(b), inverse:  (-b.im, b.re)        (+j * b)
+
+    twiddle 1: position p = 16*k1 + 8*k2 + n3 is multiplied by W32^(n3*(k1 + 2*k2))
+
+Stages 3 to 5 repeat the radix-2² structure on each block of eight positions
+(8b to 8b+7). Stage 3 is a span-4 butterfly over the block. Stage 4 is a
+span-2 butterfly in each half of the block, with ``mulj`` on the b operand in
+the upper half (block-local positions 4 to 7). Twiddle 2 multiplies the
+block-local position q = 4·p3 + 2·q4 + c by W32^(4·c·(p3 + 2·q4)). Stage 5
+adds and subtracts the pairs (2i, 2i+1), and no twiddle follows it.
+
+The twiddle exponent e lies in 0..21. The coefficients are Q1.14, and the
+multiply rounds half up:
+
+::
+
+    wr = round_half_away( 16384 * cos(2*pi*e/32))
+    wi = round_half_away(-16384 * sin(2*pi*e/32))      forward, negated for inverse
+
+    out.re = (a.re*wr - a.im*wi + 8192) >>> 14
+    out.im = (a.re*wi + a.im*wr + 8192) >>> 14
+
+For 8-bit pixel input every result fits 16 bits signed, so the datapath has no
+saturation (the RTL asserts it). Against a floating-point transform the pass
+is within about 2.1 LSB. Each feedback butterfly closes a one-cycle loop, an
+add or subtract and a select, with nothing else in it.
+
+Tile transform
+--------------
+
+- The scan tile s[y][x] enters as re = s[y][x] << 7, im = 0.
+- The reference is the centre of the correlation window,
+  r[y][x] = C[y+4][x+4] << 7 (window rows and columns 4 to 35).
+- The forward 2-D transform is a row pass (each row over x) followed by a
+  column pass (each column over y), giving F[ky][kx].
+- The cross power of each bin is exact, up to 33 bits signed:
+  Pr = Sr·Rr + Si·Ri and Pi = Si·Rr − Sr·Ri. The normalizer turns it into
+  U[ky][kx].
+- The inverse 2-D transform is an inverse row pass over kx followed by an
+  inverse column pass over ky. The correlation surface c[y][x] is its real
+  part.
+
+Normalizer
+----------
+
+::
+
+    m = max(|Pr|, |Pi|)
+    if m == 0 or m < MAG_FLOOR (unsigned):   U = (0, 0)
+    else:
+        bl = bit length of m                 (2^(bl-1) <= m < 2^bl)
+        s  = bl - 15
+        xr, xi = Pr >>> s, Pi >>> s          if s >= 0
+        xr, xi = Pr << -s, Pi << -s          if s < 0
+        flip = xr < 0
+        if flip:  xr, xi = -xr, -xi
+        x, y, u, v = xr, xi, 9949, 0
+        for i in 0..15:
+            d = +1 if y >= 0 else -1
+            x, y = x + d*(y >>> i), y - d*(x >>> i)      simultaneous
+            u, v = u - d*(v >>> i), v + d*(u >>> i)      simultaneous
+        U = (-u, -v) if flip else (u, v)
+
+The start value 9949 is 16384 divided by the CORDIC gain 1.64676, so U has a
+magnitude of about 16384. The iteration needs 19 bits signed for x and y and
+17 bits for u and v. U fits 16 bits signed (``|u|`` and ``|v|`` stay below 16,500).
+
+Peak fitter
+-----------
+
+::
+
+    C = max over the 1,024 values of c;  (px, py) its position
+    tie = more than one position holds C
+    W = c[py][(px-1) & 31]    E = c[py][(px+1) & 31]
+    N = c[(py-1) & 31][px]    S = c[(py+1) & 31][px]
+    denx = W - 2C + E         deny = N - 2C + S
+
+    if tie or denx >= 0 or deny >= 0:
+        (dx, dy, quality) = (0, 0, 0)
+    else:
+        fx = trunc_div(128*(W - E), denx)            toward zero, |fx| <= 128
+        fy = trunc_div(128*(N - S), deny)
+        ix = px if px < 16 else px - 32              iy likewise
+        dx = 256*ix + fx                             dy = 256*iy + fy
+        quality = C if C > 0 else 0
+
+dx and dy are 16 bits signed in 1/256 pixel, quality is 16 bits unsigned (C
+is at most 16,383 here). The RS word is {dx, dy, quality} with dx in bits
+47:32, at address (row mod 8)·32 + col.
+
+Tile pairing
+------------
+
+The engine starts a tile only when it holds a full scan buffer and a full
+correlation-window buffer, the oldest of each pair, whose (row, col) tags
+match. When they differ, the buffer that holds the older tile is released
+unused and counted as a pairing drop. Tags are ordered by row first, with the
+row distance taken modulo 1,024 as a signed 10-bit value (a is later than b
+when (a − b) mod 1,024 lies in 1 to 511), then by column. The port-level
+rule, with its error bit, is in *Copper-DME interface*, section *Tile pairing
+and drops*.
+
+RS keeps a 32-bit written mask for each of its eight row slots. An entry whose
+bit is 0 reads as (0, 0, quality 0), so a skipped tile enters the fit as a
+rejected node. The first raw shift of a new row clears the slot's mask and
+complete bit and sets its row number. A row becomes complete when the engine
+starts a tile of a later row.
+
+Mesh fit
+--------
+
+A fit is triggered at the start of frame R, when the engine reports a row
+start for row R and the peak fitter has written the last raw shift of the
+previous row. It is deferred while the ``mn_`` reader is five or more
+committed rows behind. The window rows are r = 0 (row R−3, oldest),
+1 (R−2) and 2 (R−1), and the columns c = 0 to L−1 with L = LANE_TILES. The
+fit runs only if all three RS slots hold those rows and are complete.
+Otherwise it is skipped, commits nothing, and still counts as an ended fit for
+the warp.
+
+#. Raw values d[r][c] = (dx, dy, q), with unwritten entries as zeros.
+#. Quality: qa[r][c] = (q >= QUALITY_MIN).
+#. Median: for each component, the lower median (element floor((n−1)/2) of the
+   ascending sort) of the n nodes with qa = 1 in the existing 3x3
+   neighbourhood, the node itself included. A node with n = 0 is rejected.
+#. Acceptance: a[r][c] = qa and ``|dx - med_x| <= OUTLIER_MAX`` and
+   ``|dy - med_y| <= OUTLIER_MAX``.
+#. Start value m0[r][c] (the pair dx, dy together). An accepted node starts
+   at d. Any other node starts at the d of the nearest accepted node in its
+   row (smallest ``|c' - c|``, the west one on a tie). In a row without an accepted
+   node every node starts at the final value of the same column in the
+   previous fit's row r+1 (for r = 0 and 1) or row 2 (for r = 2), provided the
+   previous fit ran and its window was exactly one row earlier. Otherwise the
+   start value is 0.
+#. Weights: λn = LAMBDA for an accepted node, else 0. nn is the number of
+   existing 4-neighbours within rows 0 to 2 and columns 0 to L−1 (2, 3 or 4,
+   and 1 or 2 when L = 1).
+   w = ((4096 − λn)·M[nn] + 32768) >> 16 with M[1] = 65536, M[2] = 32768,
+   M[3] = 21845 and M[4] = 16384, which makes w about (1 − λ)/nn in Q12.
+#. Sweeps s = 1 to K. For each row and component, c runs from 0 to L−1:
+
+   ::
+
+       P = w * (sum of the existing E, N, S neighbours from sweep s-1) + λn * d
+       m_s[r][c] = (w * m_s[r][c-1] + P + 2048) >>> 12      west neighbour exists
+       m_s[r][c] = (P + 2048) >>> 12                         c == 0
+
+   The west neighbour is the current sweep's value (Gauss-Seidel along the
+   row) and the others are the previous sweep's (Jacobi). The result
+   saturates to 16 bits signed. With K = 0 the start values are committed.
+#. Commit: row 1 goes to FM at (row mod 8)·32 + c as {dx, dy} with dx in bits
+   31:16, and the slot is then marked valid with its row number. The final
+   three-row state is kept for step 5 of the next fit.
+
+Because the weights of the existing neighbours add up to 1 − λ, a uniform
+shift stays uniform at every node, the lane's edges included. Only the 16x12
+multiply by the west value, the add of P and the rounding lie on the loop from
+one node to its east neighbour, which closes in two cycles.
+
+Warp
+----
+
+The warp handles W(R', c) once the engine's latest row-start row is later than
+R'+2 (modulo 1,024, signed) and no fit is pending or running. It warps the
+window if FM rows R'−1, R' and R'+1 are all valid (the slot holds that row
+number and its valid bit). Otherwise it consumes the window, sends nothing and
+counts a drop. The mesh node of tile (r, c) sits at tile-local pixel
+(16, 16). For output pixel (y, x) of the tile, with y and x in 0 to 31:
+
+::
+
+    y < 16:  rA, rB, fy = R'-1, R',   y + 16      y >= 16:  rA, rB, fy = R', R'+1, y - 16
+    x < 16:  cA, cB, fx = c-1,  c,    x + 16      x >= 16:  cA, cB, fx = c,  c+1,  x - 16
+    (a column outside 0..L-1 is replaced by c)
+
+    D = ((32-fx)(32-fy) M[rA][cA] + fx(32-fy) M[rA][cB]
+         + (32-fx) fy M[rB][cA] + fx fy M[rB][cB] + 512) >>> 10      per component
+
+    E  = clamp(-D, -1024, 1023)                  counted in CLAMP_COUNT if either clamps
+    wy = (y + 4)*256 + Ey                        wx = (x + 4)*256 + Ex
+    y0, ay = wy >> 8, wy & 255                   x0, ax = wx >> 8, wx & 255
+
+    out = ((256-ax)(256-ay) p[y0][x0] + ax(256-ay) p[y0][x0+1]
+           + (256-ax) ay p[y0+1][x0] + ax ay p[y0+1][x0+1] + 32768) >> 16
+
+M is the committed FM value and p the 40x40 warp window. The clamp to
+−1,024..1,023 keeps every sample inside the window, because the centre is 4
+pixels from each edge. The warp takes at most 6,000 cycles a tile and releases
+its WW buffer after the last read.
+
+Loader framing
+--------------
+
+The loader frames each stream by tag. A beat whose tag differs from the
+previous beat's starts a new tile or window, which is complete when its full
+count (128 beats on ``st_``, 200 on ``rw_``) has arrived under one tag. The
+first tag after a reset is discarded, because its start may have been lost.
+Wrong-length tiles are dropped and tags out of sequence are flagged but used.
+The full rule is in *Copper-DME interface*, section *Stream framing*.
+
+Mesh-node reader
+----------------
+
+The reader sends each committed FM row in commit order as L beats, columns 0
+to L−1. It stalls the fit only through the five-row rule, and ``wr_`` and
+``mn_`` never hold each other.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 26 12 12
+
+   * - bank
+     - instance
+     - macro
+     - content
+     - writer
+     - reader
+   * - ST0, ST1
+     - ``u_loader/u_st0``, ``u_st1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - scan tile, 4 pixels a word, 256 words
+     - loader
+     - engine
+   * - RW0, RW1
+     - ``u_loader/u_rw0``, ``u_rw1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - correlation window, 8 pixels a word, 200 words
+     - loader
+     - engine
+   * - WW0, WW1
+     - ``u_loader/u_ww0``, ``u_ww1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - warp window, 200 words
+     - loader
+     - warp
+   * - S0, S1
+     - ``u_engine/u_s0``, ``u_s1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - scan spectrum rows 0 to 15 and 16 to 31, 2 samples a word
+     - engine
+     - engine, normalizer
+   * - S2, S3
+     - ``u_engine/u_s2``, ``u_s3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - reference spectrum rows 0 to 15 and 16 to 31
+     - engine
+     - engine, normalizer
+   * - RS
+     - ``u_mesh/u_rs``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - raw shifts, ring of 8 rows x 32
+     - peak fitter
+     - mesh fitter
+   * - FM
+     - ``u_mesh/u_fm``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - fitted mesh {dx, dy}, ring of 8 rows x 32
+     - mesh fitter
+     - warp, ``mn_`` reader
+
+Word layouts:
+
+- ST word a holds row a/8, pixels 4·(a mod 8) to 4·(a mod 8)+3, pixel x in
+  bits 8·(x mod 4)+7 to 8·(x mod 4).
+- RW and WW word a (a < 200) holds window row a/5, pixels 8·(a mod 5) to
+  8·(a mod 5)+7, the first in bits 7:0.
+- RS and FM word (row mod 8)·32 + col holds the tile's raw shift or mesh node.
+
+Wrappers
+--------
+
+Every macro sits behind a wrapper (``dme_sram_256x32``, ``dme_sram_256x48``,
+``dme_sram_256x64``) with the ports ``req_en``, ``req_we``, ``req_addr``,
+``req_wdata``, a mask ``req_wmask[1:0]`` on the 256x64 wrapper (one bit a
+32-bit half, bit 0 for bits 31:0) and ``rdata``. The wrapper registers every
+request input and registers ``A_DOUT`` with no logic in between. It ties
+``A_DLY`` high and the BIST inputs low, and drives ``A_BM`` from the mask on
+the 256x64 banks and all ones on the others. The per-half mask lets a column
+pass write one sample of a spectrum word without a read-modify-write.
+
+The read latency is three cycles. A request presented in cycle t is
+registered at edge t+1, reaches the macro at edge t+2, and ``rdata`` holds
+the word from edge t+3 on, so it is used in cycle t+3. ``rdata`` holds until
+the next read.
+
+Macro clock
+-----------
+
+The macro's clock-to-output is 5.2 to 5.3 ns at the slow corner, 70% of
+7.52 ns, so no logic can follow it in the same cycle. Its inputs need about
+1.05 ns of hold at the slow corner (0.4 ns fast) and have a negative setup
+time. Every macro's ``A_CLK`` is therefore taken from an early tap of the
+tree, about 0.8 ns ahead of the registers. The request registers then meet
+hold with their own clock-to-output (about 0.38 ns) plus the 0.8 ns, and the
+read path gains the same 0.8 ns. This saves about 1,500 hold buffers.
+
+Floorplan
+=========
+
+The figures below rest on the plan's estimate of 0.8 mm² of standard cells.
+The outline follows from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - size
+     - value
+     - derivation
+   * - macro area
+     - 0.965 mm²
+     - 8 x 784.48 x 118.78 + 596.48 x 118.78 + 3 x 416.64 x 118.78 µm²
+   * - core area
+     - about 3.4 mm²
+     - (0.965 + 0.8) mm² at 52% starting utilization
+   * - core outline
+     - about 2,020 x 1,680 µm
+     - 1.2:1 wide
+   * - widest macro row
+     - 1,929 µm
+     - 2 x 784.48 µm plus the 360 µm gap, 45 µm left at each side
+   * - height left to the bands
+     - about 950 µm
+     - 1,680 − 6 x 118.78 − 2 x 10 µm spacers
+
+Macro rows
+----------
+
+The SRAMs keep orientation R0 or MX, because their supplies run upright on
+Metal4 and need Metal5 straps across them. All their pins lie on one long
+edge, so each macro faces the band that uses it. Metal1 to Metal4 are blocked
+over a macro, so signals cross a macro row only through its gaps. Six macro
+rows bound three logic bands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - rows, south to north
+     - orientation
+     - faces
+   * - RW0, RW1 at the south edge
+     - MX
+     - band A
+   * - ST0, ST1 (lower), back to back with
+     - R0
+     - band A
+   * - S0, S1 (upper)
+     - MX
+     - band B
+   * - S2, S3 (lower), back to back with
+     - R0
+     - band B
+   * - RS, FM (upper)
+     - MX
+     - band C
+   * - WW0, WW1 at the north edge
+     - R0
+     - band C
+
+The two macros of each row sit either side of a central gap of about 360 µm,
+aligned through all six rows, which carries the north-south wiring and the
+clock trunks. Back-to-back macros keep a 10 µm blocked spacer, and every macro
+has a 20 µm halo.
+
+Bands
+-----
+
+Band heights follow each band's synthesized area at one density. With today's
+estimate, and the halos counted inside the 950 µm, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - band
+     - height
+     - contents
+   * - A
+     - about 140 µm
+     - loader, the read registers of ST and RW
+   * - B
+     - about 250 µm
+     - transform engine, normalizer, peak fitter, between the four spectrum
+       banks
+   * - C
+     - about 560 µm
+     - mesh fitter and mesh node units, warp, ``mn_`` reader, register file
+
+The split is redone once synthesis gives the area of the mesh units. The
+loader's writes to WW cross two double rows through the gaps and are
+pipelined.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - side
+     - ports
+     - count
+   * - West
+     - ``st_``, ``rw_``
+     - 164
+   * - East
+     - ``wr_``, ``mn_``
+     - 132
+   * - North, in the gap of the WW row
+     - ``axil_``, ``cfg_rst_n``, ``irq``
+     - 114
+   * - South, at the centre
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 21
+
+``clk`` and ``cfg_clk`` sit next to each other at the centre of the south
+edge, where both trees start, so the skew between the two ports at the top
+stays small and can be bounded (*Copper-DME integration notes*, section
+*Clocks*).
+
+Clocking
+========
+
+- One tree for each clock runs from the south-edge centre up the aligned
+  gaps.
+- Insertion delay is at most 3.0 ns at the slow corner on both clocks, to
+  match the neighbours' trees. We build to 2.7 ns and keep 0.3 ns for ECO
+  clock-buffer sizing. The estimate of 2.4 to 2.9 ns makes the target tight.
+- The ``clk`` and ``cfg_clk`` trees are balanced to each other, because paths
+  cross between them every cycle.
+- Every SRAM ``A_CLK`` hangs on an early tap of the ``clk`` tree, about 0.8 ns
+  ahead of the registers (section *Macro clock*).
+- The clock gates sit at the base of their unit's subtree.
+
+Power grid and IR drop
+======================
+
+- Signals use Metal1 to Metal5.
+- Metal5 carries horizontal straps over the whole core, crossing the SRAM
+  supply pins on Metal4.
+- TopMetal1 carries vertical straps, which are the block's supply pins.
+- TopMetal2 stays with the top. It carries no signal and no grid of ours.
+
+The top feeds the block from horizontal TopMetal2 rails at a pitch of
+200 µm, with a via at each crossing over our TopMetal1 straps. We compute the
+static IR drop with a source at every such crossing, which is a source every
+200 µm along each TopMetal1 strap.
+
+The drops of the two levels add, so the limit of 3% of the supply per rail is
+shared out. This level takes 2% (24 mV of 1.2 V) from the crossings to the
+cell rails, and the top keeps 1% for its TopMetal2 rails and everything above
+them.
+
+Timing plan
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - plan
+   * - SRAM clock-to-output, 5.3 ns
+     - early macro clock, register at the macro pins, a full cycle to the
+       consumer
+   * - SRAM input hold, 1.05 ns slow
+     - early macro clock (0.8 ns), then hold repair
+   * - 128-bit spectrum read bus
+     - from the pin registers to the engine in a cycle of its own
+   * - FFT feedback butterfly
+     - one cycle, add or subtract and select, nothing else in the loop
+   * - twiddle and normalizer multiplies
+     - pipelined to about 4 ns of logic a stage, a 16x16 multiply in two or
+       three stages
+   * - mesh update, two-cycle loop
+     - only the multiply by the west value, the add of P and the rounding,
+       with a register inside the multiplier
+   * - ``cfg_clk`` to ``clk`` and back
+     - synchronous, one main period, timed and never false
+   * - port budgets
+     - every output straight from a flop, every input into a flop
+
+The RTL targets 7.52 ns at the slow corner (1.08 V, 125 C) with scan flops
+(about 0.18 ns more than plain flops), 5% OCV and 0.22 ns setup uncertainty.
+Closing 7.8125 ns alone would leave a wall of endpoints with 0 to 0.29 ns of
+slack, all failing at 7.52 ns, and more than three ECO rounds could mend. The
+repair steps of the base revision therefore work to 7.52 ns while its
+sign-off is at 7.8125 ns. Before RTL freeze the placed WNS at 7.52 ns is at
+least 0, and the routed base records how many endpoints fail at 7.52 ns.
+
+The port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``st_``, ``rw_``
+     - 45%
+     - 50%
+   * - ``wr_``
+     - 45%
+     - 50%
+   * - ``mn_``
+     - 45%
+     - 40%
+   * - ``axil_`` and the other ports
+     - 50%
+     - 50%
+
+ECO plan
+========
+
+The base revision freezes RTL, floorplan, macros, pins and clock-tree
+topology. Each ECO round is a script on the routed base database. It
+resizes, buffers or moves at most 3% of the instances (about 1,050 at 35,000),
+may resize clock buffers within the 3.0 ns cap, is proved equivalent to the
+frozen RTL, and signs off at 7.52 ns (``cfg_clk`` at 15.04 ns) with every
+other limit unchanged. There are at most three rounds. The ECO has its own
+sign-off configuration with the same limits and a table of what is frozen.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - margin
+     - value
+     - derivation
+   * - tile schedule against the tile budget
+     - about 150 cycles
+     - 6,400 − 6,250
+   * - 32 tiles against the row budget
+     - 2,700 cycles
+     - 207,500 − 204,800
+   * - warp of a row against the row budget
+     - 11,400 cycles
+     - 207,500 − 4,100 − 32 x 6,000
+   * - period step of the ECO
+     - 0.29 ns
+     - 7.8125 − 7.52 ns
+   * - SRAM read path at 7.52 ns
+     - about 3.0 ns
+     - 7.52 + 0.8 − 5.3 ns, before setup, uncertainty and the wire to the
+       register
+   * - SRAM input hold, slow corner
+     - about +0.07 ns
+     - −0.73 ns without the early clock, plus 0.8 ns
+   * - insertion delay kept for the ECO
+     - 0.3 ns
+     - 3.0 − 2.7 ns
+   * - instances an ECO round may touch
+     - about 1,050
+     - 3% of 35,000
+   * - IR drop of this level
+     - 24 mV
+     - 2% of 1.2 V, of the 3% limit
