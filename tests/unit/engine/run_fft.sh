@@ -1,0 +1,23 @@
+#!/bin/bash
+# Build and run the FFT unit bench in Verilator and in the simulator, seeds given as arguments.
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/engine/fft
+mkdir -p "$out"
+files="$root/rtl/dme_fft_bf1.sv $root/rtl/dme_fft_bf2.sv $root/rtl/dme_fft_twiddle.sv $root/rtl/dme_fft_twiddle8.sv $root/rtl/dme_fft32.sv $here/tb_fft32.sv"
+status=0
+for seed in ${@:-1}; do
+  info=$(python3 "$here/reference.py" fft "$out" "$seed")
+  echo "$info"
+  cycles=$(echo "$info" | sed -n 's/fft vectors: \([0-9]*\) cycles, \([0-9]*\) outputs/\1/p')
+  outputs=$(echo "$info" | sed -n 's/fft vectors: \([0-9]*\) cycles, \([0-9]*\) outputs/\2/p')
+  verilator --binary --timing --assert -Wno-fatal -j 2 --top-module tb_fft32 -Mdir "$out/obj" $files > "$out/verilator_build.log" 2>&1
+  "$out/obj/Vtb_fft32" +vectors="$out" +cycles="$cycles" +outputs="$outputs" | tee "$out/verilator_$seed.log" || status=1
+  grep -q "0 mismatches" "$out/verilator_$seed.log" || status=1
+  echo "-f $out/files.f" > /dev/null
+  printf '%s\n' $files > "$out/files.f"
+  (cd "$out" && poppy sim -f "$out/files.f" --top tb_fft32 --seed "$seed" +vectors="$out" +cycles="$cycles" +outputs="$outputs") | tee "$out/poppy_$seed.log" || status=1
+  grep -q "0 mismatches" "$out/poppy_$seed.log" || status=1
+done
+exit $status
