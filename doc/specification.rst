@@ -134,26 +134,11 @@ crossing signal. This keeps every port change at a clock edge, where the port
 budgets time it.
 
 Each domain has an alive flag (``clk_alive``, ``cfg_alive``), a crossing flop
-that is 0 in reset and rises in the second cycle after ``rst_sync_n``
-releases. The timeline at the port, counting edges of the domain's own clock
-from the first edge that samples the port low, is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - edge
-     - event
-   * - 1
-     - first synchroniser stage low
-   * - 2
-     - ``rst_early_n`` low
-   * - 3
-     - port and crossing flops cleared, alive flag 0, ``rst_sync_n`` low
-   * - r + 2
-     - ``rst_sync_n`` high, where edge r is the first to sample the port high
-   * - r + 3
-     - alive flag 1, ports may accept a transfer
+that is cleared with the port flops and rises in the second cycle after
+``rst_sync_n`` releases. The timeline at the ports, edge by edge, is given in
+*Copper-DME interface*, section *Reset at the ports*. The port flops are
+cleared at the third edge that samples the port low, and the first handshake
+after release can occur at the fourth edge that samples it high.
 
 The minimum reset length at the port is four cycles of the domain's own clock
 (``rst_n`` 4 ``clk`` cycles, ``cfg_rst_n`` 4 ``cfg_clk`` cycles). We chose it

@@ -1,0 +1,674 @@
+======================
+Copper-DME interface
+======================
+
+Copper-DME takes two pixel streams from the frame store on its West edge and
+sends two result streams to the defect comparator on its East edge. An
+AXI4-Lite slave on the North edge holds the configuration, status, sticky
+errors and counters. The streams run on ``clk`` and the register port on
+``cfg_clk``, which is half the frequency of ``clk`` from the same source.
+
+Every output port is driven straight from a flop. The values carried on
+``wr_`` and ``mn_`` follow the numerics of *Copper-DME specification*,
+section *Numerics*, bit for bit, and the reference model computes them.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 10 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 128 MHz (base) or 133 MHz (ECO)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - reset of the ``clk`` domain, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, half of ``clk``, rising edges aligned
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - ``cfg_clk``
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan shift: bypasses the reset synchronisers, opens the clock
+       gates
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+   * - ``st_valid``
+     - in
+     - 1
+     - ``clk``
+     - scan-tile beat valid
+   * - ``st_ready``
+     - out
+     - 1
+     - ``clk``
+     - scan-tile beat accepted
+   * - ``st_data``
+     - in
+     - 64
+     - ``clk``
+     - eight scan pixels
+   * - ``st_tag``
+     - in
+     - 16
+     - ``clk``
+     - tile tag, bit 15 always 0
+   * - ``rw_valid``
+     - in
+     - 1
+     - ``clk``
+     - reference-window beat valid
+   * - ``rw_ready``
+     - out
+     - 1
+     - ``clk``
+     - reference-window beat accepted
+   * - ``rw_data``
+     - in
+     - 64
+     - ``clk``
+     - eight reference pixels
+   * - ``rw_tag``
+     - in
+     - 16
+     - ``clk``
+     - window tag, bit 15 the pass
+   * - ``wr_valid``
+     - out
+     - 1
+     - ``clk``
+     - warped beat valid
+   * - ``wr_ready``
+     - in
+     - 1
+     - ``clk``
+     - warped beat accepted
+   * - ``wr_data``
+     - out
+     - 64
+     - ``clk``
+     - eight warped pixels
+   * - ``wr_tag``
+     - out
+     - 16
+     - ``clk``
+     - tag of the warp window, bit 15 = 1
+   * - ``mn_valid``
+     - out
+     - 1
+     - ``clk``
+     - mesh-node beat valid
+   * - ``mn_ready``
+     - in
+     - 1
+     - ``clk``
+     - mesh-node beat accepted
+   * - ``mn_data``
+     - out
+     - 48
+     - ``clk``
+     - {dx[15:0], dy[15:0], tile[15:0]}
+   * - ``axil_awvalid``, ``axil_awready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - write address handshake
+   * - ``axil_awaddr``, ``axil_awprot``
+     - in
+     - 12, 3
+     - ``cfg_clk``
+     - write byte address, protection (ignored)
+   * - ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - write data handshake
+   * - ``axil_wdata``, ``axil_wstrb``
+     - in
+     - 32, 4
+     - ``cfg_clk``
+     - write data, byte strobes (ignored)
+   * - ``axil_bvalid``, ``axil_bready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - write response handshake
+   * - ``axil_bresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - always OKAY (0)
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - read address handshake
+   * - ``axil_araddr``, ``axil_arprot``
+     - in
+     - 12, 3
+     - ``cfg_clk``
+     - read byte address, protection (ignored)
+   * - ``axil_rvalid``, ``axil_rready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - read data handshake
+   * - ``axil_rdata``, ``axil_rresp``
+     - out
+     - 32, 2
+     - ``cfg_clk``
+     - read data, always OKAY (0)
+   * - ``irq``
+     - out
+     - 1
+     - ``cfg_clk``
+     - level interrupt, OR of the enabled sticky errors, registered
+
+Streams
+=======
+
+Handshake
+---------
+
+All four streams use one valid/ready handshake. A beat transfers on a rising
+edge of ``clk`` at which valid and ready are both 1. Once valid is raised it
+must stay high, with data and tag unchanged, until the beat transfers. Ready
+may rise and fall at any time, and a sender must not wait for ready before
+raising valid.
+
+Every ready output of the block is registered. The loader holds an input
+queue of two beats on each West stream, so ready can stay high for up to two
+beats after the loader has stopped taking beats from its queue. The frame
+store must therefore rely on the handshake alone, never on the timing of
+ready.
+
+Pixels and tags
+---------------
+
+A beat carries eight 8-bit pixels of one image row in raster order, pixel 0
+in bits 7:0 and pixel 7 in bits 63:56.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - unit
+     - size
+     - beats
+     - beats a row
+   * - scan tile (``st_``)
+     - 32 x 32
+     - 128
+     - 4
+   * - reference window (``rw_``, either pass)
+     - 40 x 40
+     - 200
+     - 5
+   * - warped tile (``wr_``)
+     - 32 x 32
+     - 128
+     - 4
+
+The 16-bit tag of ``st_``, ``rw_`` and ``wr_`` is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - 15
+     - pass: 0 correlation window C, 1 warp window W (always 0 on ``st_``)
+   * - 14:5
+     - tile row modulo 1,024
+   * - 4:0
+     - tile column, 0 to L−1
+
+L is the lane width in tiles, LANE_TILES (32 at full size). A scan tile
+(R, c) covers the same print area as the centre 32x32 of the correlation
+window C(R, c) (window rows and columns 4 to 35). The warp window W(R, c) is
+the same 40x40 area, sent again in a later frame.
+
+Order on the West streams
+-------------------------
+
+The frame store sends one frame per tile row R:
+
+- ``st_`` carries the scan tiles (R, 0), (R, 1) up to (R, L−1).
+- ``rw_`` alternates the two passes by column: C(R, 0), W(R−3, 0), C(R, 1),
+  W(R−3, 1) up to C(R, L−1), W(R−3, L−1).
+
+The warp windows of a frame are those of row R−3, the newest row whose mesh
+and both neighbouring mesh rows are final in frame R. With this order neither
+pass waits on the other in steady state. Rows count modulo 1,024 throughout.
+The ``st_`` port takes at most one beat every two cycles (the scan buffers
+are 32 bits wide) and ``rw_`` one beat a cycle.
+
+East streams
+------------
+
+``wr_`` sends a warped tile as 128 beats in raster order, with the tag of its
+warp window (bit 15 = 1). Tiles leave in the order their warp windows
+arrived, leaving out every window that was dropped.
+
+``mn_`` sends each committed mesh row as L beats, columns 0 to L−1, in commit
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - 47:32
+     - dx, signed, 1/256 pixel
+   * - 31:16
+     - dy, signed, 1/256 pixel
+   * - 15
+     - 0
+   * - 14:5
+     - tile row modulo 1,024
+   * - 4:0
+     - tile column
+
+During frame R the fit commits mesh row R−2 and the warp sends row R−3, so
+``mn_`` leads ``wr_`` by one row. The two ports are independent. Back-pressure
+on either never holds the other, and the block goes on taking West beats until
+its buffers fill. The mesh fitter waits only while the ``mn_`` side is five or
+more committed rows behind (the FM ring holds eight).
+
+Stream framing
+==============
+
+The loader frames each West stream by tag, never by counting beats. The
+rules, for ``st_`` and ``rw_`` alike:
+
+- A beat whose tag differs from the previous beat's tag starts a new tile or
+  window.
+- The first tag seen after a ``clk`` reset is discarded with all its beats,
+  because its start may have been lost. This raises no error.
+- A tile or window is complete when its full count (128 beats on ``st_``,
+  200 on ``rw_``) has arrived under one tag.
+- Beats beyond the full count with the same tag are discarded. The first of
+  them sets the length error bit and counts one drop, however many follow.
+- A tag change before the full count drops the partial tile, sets the length
+  error bit and counts one drop. The beat with the new tag starts the next
+  tile.
+- A stream that stops mid-tile leaves the partial tile waiting. It is dropped
+  only when the next tag arrives, and there is no time-out.
+
+Each completed start is checked against the expected tag:
+
+- On ``st_``, (R, c) is followed by (R, c+1), or by (R+1, 0) after c = L−1.
+- On ``rw_``, C(R, c) is followed by W(R−3, c), and W(R−3, c) by C(R, c+1), or
+  by C(R+1, 0) after c = L−1.
+
+A tile that starts with any other tag sets the sequence error bit of its
+stream. Its beats are still taken and the tile is used if complete, and the
+expectation restarts from that tag. The first complete tile after a reset sets
+the expectation with no error. A tag of ``st_`` with bit 15 set is framed like
+any other and is a sequence error.
+
+Back-pressure follows the buffers. ``st_ready`` falls when both scan buffers
+are full and the queue has filled. ``rw_ready`` falls when the buffer pair
+that the waiting beat's pass bit selects has no free buffer, and this holds
+the whole stream, the other pass included.
+
+Tile pairing and drops
+======================
+
+The transform engine starts a tile only when the oldest full scan buffer and
+the oldest full correlation-window buffer carry the same (row, col). When
+they differ, the buffer that holds the older tile is released unused, the
+pairing error bit is set and one drop is counted. Tags are compared by row
+first, with the row distance taken modulo 1,024 as a signed 10-bit value (row
+a is later than row b when (a − b) mod 1,024 lies in 1 to 511), then by
+column. A tile that was dropped on either stream therefore costs only itself.
+Its raw shift is missing from RS and enters the mesh fit as a rejected node.
+
+The warp decides on a warp window W(R', c) once the engine has started a tile
+of a row later than R'+2 and no fit is pending or running. If mesh rows R'−1,
+R' and R'+1 are all committed it warps the window. Otherwise it takes the
+window, sends nothing on ``wr_``, sets the warp-drop error bit and counts one
+drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - cause
+     - ERRORS bit
+     - DROP_COUNT
+     - output
+   * - ``st_`` tag out of sequence
+     - b0
+     - no change
+     - tile used
+   * - ``rw_`` tag out of sequence
+     - b1
+     - no change
+     - window used
+   * - ``st_`` tile of the wrong length
+     - b2
+     - +1
+     - tile dropped
+   * - ``rw_`` window of the wrong length
+     - b3
+     - +1
+     - window dropped
+   * - scan tile and window tags differ
+     - b4
+     - +1
+     - older buffer dropped
+   * - warp window without its three mesh rows
+     - b5
+     - +1
+     - nothing on ``wr_``
+   * - first tag after a ``clk`` reset
+     - none
+     - no change
+     - discarded
+
+Start-up after a reset
+----------------------
+
+The rules above fix what the comparator sees after a ``clk`` reset. Let R0
+be the row of the first tag seen on ``st_`` after the reset. Its column 0 is
+discarded on both streams, so row R0 enters the fit without it.
+
+- The first fit runs at the start of frame R0+3 and commits mesh row R0+1,
+  the first row on ``mn_``. Row R0 is never committed.
+- The warp windows of frames R0 to R0+4 (rows R0−3 to R0+1) lack a mesh row
+  and are dropped, which sets ERRORS b5 and adds 5·L to DROP_COUNT.
+- The first warped tile on ``wr_`` is W(R0+2, 0), during frame R0+5.
+
+Register map
+============
+
+The AXI4-Lite slave decodes ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
+Bits 1:0, the byte strobes and the protection bits are ignored, so every
+access is a full 32-bit word. An unmapped address reads 0 and ignores a
+write, with an OKAY response. Every response is OKAY. Fields not listed read
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 10 12 53
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D4531
+     - "DME1"
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - bit 0 CLEAR_COUNTERS: writing 1 clears TILE_COUNT, CLAMP_COUNT and
+       DROP_COUNT. Reads 0.
+   * - 0x008
+     - LANE_TILES
+     - RW
+     - 32
+     - [5:0] lane width L in tiles, 1 to 32. A write of 0 or above 32 (whole
+       word) is stored as 32.
+   * - 0x00C
+     - LAMBDA
+     - RW
+     - 1024
+     - [11:0] data weight λ in 1/4096
+   * - 0x010
+     - SWEEPS
+     - RW
+     - 32
+     - [6:0] relaxation sweeps K. With 0 the start values are committed.
+   * - 0x014
+     - QUALITY_MIN
+     - RW
+     - 1024
+     - [15:0] lowest raw-shift quality accepted
+   * - 0x018
+     - OUTLIER_MAX
+     - RW
+     - 512
+     - [15:0] largest accepted distance from the median, 1/256 pixel
+   * - 0x01C
+     - MAG_FLOOR
+     - RW
+     - 64
+     - [31:0] normalizer floor on max(``|Pr|``, ``|Pi|``)
+   * - 0x020
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ``clk`` alive, bit 1 fit busy, bit 2 engine busy, bit 3 warp
+       busy. Live copy from ``clk``.
+   * - 0x024
+     - ERRORS
+     - RW1C
+     - 0
+     - sticky. b0 ``st_`` sequence, b1 ``rw_`` sequence, b2 ``st_`` length,
+       b3 ``rw_`` length, b4 pairing, b5 warp window without mesh
+   * - 0x028
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [5:0] one enable per ERRORS bit
+   * - 0x02C
+     - TILE_COUNT
+     - RO
+     - 0
+     - raw shifts written, 32 bits, wraps
+   * - 0x030
+     - CLAMP_COUNT
+     - RO
+     - 0
+     - warped pixels whose displacement was clamped, 32 bits, saturates
+   * - 0x034
+     - DROP_COUNT
+     - RO
+     - 0
+     - tiles and windows dropped, 32 bits, wraps
+   * - 0x038
+     - ROW_STATUS
+     - RO
+     - 0
+     - [9:0] last committed mesh row, bit 16 valid
+
+``irq`` is registered and follows OR(ERRORS & IRQ_ENABLE) one ``cfg_clk``
+cycle later. It stays high until every enabled bit is cleared or disabled.
+
+AXI4-Lite transfers
+-------------------
+
+- A write needs AW and W together. ``axil_awready`` and ``axil_wready`` rise
+  together, for one cycle, in the cycle after both valids are high and a
+  write is allowed. The write takes effect at that handshake edge.
+- ``axil_bvalid`` rises in the cycle after the write handshake and stays high
+  until ``axil_bready``.
+- ``axil_arready`` rises for one cycle in the cycle after ``axil_arvalid``.
+  The register is read at the AR handshake edge, and ``axil_rvalid`` with the
+  data rises in the next cycle and stays until ``axil_rready``.
+- One write and one read may be outstanding, and they are independent. A new
+  AW and W are not taken while ``axil_bvalid`` is high, nor a new AR while
+  ``axil_rvalid`` is high.
+
+A write is allowed only while the ``clk`` domain is alive, as seen in
+``cfg_clk``, and while no earlier configuration write is still being copied
+to ``clk``. After a write to LANE_TILES, LAMBDA, SWEEPS, QUALITY_MIN,
+OUTLIER_MAX or MAG_FLOOR the next write therefore waits a few cycles for the
+acknowledgement from ``clk``. Reads are always served while ``cfg_clk`` is out
+of reset.
+
+Configuration crossing
+======================
+
+Each configuration write flips a toggle. The ``clk`` side sees the change,
+copies the whole configuration into its shadow and returns the toggle as the
+acknowledgement. The ``clk`` units read the shadow only at their own start
+points, so a tile or fit never uses a mix of old and new values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - unit
+     - samples at
+     - registers
+   * - loader
+     - each tile start
+     - LANE_TILES
+   * - transform engine
+     - each tile start
+     - MAG_FLOOR
+   * - mesh fitter
+     - each fit start
+     - LAMBDA, SWEEPS, QUALITY_MIN, OUTLIER_MAX, LANE_TILES
+   * - warp
+     - each tile start
+     - LANE_TILES
+
+Error events are raised in ``clk`` as one toggle per ERRORS bit, and the
+``cfg_clk`` side sets the sticky bit when it sees a toggle change. Two events
+of one bit within two ``clk`` cycles may merge into one, which a sticky bit
+cannot tell apart. The counters live in ``clk`` and are copied to ``cfg_clk``
+every cycle, so a read returns a value at most a few cycles old. STATUS and
+ROW_STATUS are copied the same way.
+
+Meeting points
+==============
+
+Wherever two requests can meet on one address or resource, the winner and the
+outcome are fixed as follows. None of them loses data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - meeting
+     - winner
+     - outcome
+   * - loader and engine (or warp) on a buffer being swapped
+     - the owner by the buffer's full flag
+     - An empty buffer belongs to the loader and a full one to its reader.
+       A release pulse frees the buffer at the end of its cycle, and the
+       loader can write it from the next cycle. A read of a buffer that is not
+       full, or a write to one that is, never reaches the macro. A release
+       and a fill completion in the same cycle both take effect. A warp
+       window counts as taken until its last write has passed the extra
+       register stage in front of WW.
+   * - engine reads and writes on one spectrum bank
+     - the read
+     - The write waits in the bank's 8-entry queue and goes in the next cycle
+       without a read. The schedule never lets a queue overflow (the
+       testbench asserts it), and a pass reads a bank only after the writes
+       of the pass before it have drained.
+   * - peak fitter and mesh fitter on RS
+     - the peak fitter's write
+     - The fitter's read waits one cycle. The write goes to the slot of the
+       row being measured, while a fit reads the three rows before it, so no
+       address is shared.
+   * - mesh-fitter commit, warp and mesh-node reader on FM
+     - commit, then warp, then the reader
+     - A waiting read keeps its request and is granted later. The warp
+       starts only when no fit is pending or running, so it never reads a
+       row being committed. The reader reads only committed rows, and the
+       five-row rule keeps a commit from overwriting a row the reader has
+       not sent.
+   * - AXI read and write of one register at the same edge
+     - the write
+     - The read returns the old value and the register takes the new one.
+   * - RW1C write to ERRORS and a new event of the same bit
+     - the event
+     - The bit stays set, and ``irq`` stays high if it is enabled.
+   * - CLEAR_COUNTERS and a counted event in the same ``clk`` cycle
+     - both
+     - The counter restarts from that cycle's events, so none is lost.
+   * - configuration write while tiles are in flight
+     - the unit's start point
+     - The new value takes effect from the next tile or fit of each unit.
+   * - AXI write while ``clk`` is in reset
+     - the reset
+     - ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
+       domain is alive again, and the write then completes normally.
+       Nothing is lost and no error is returned.
+   * - AXI read while ``clk`` is in reset
+     - the read
+     - It is served. STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
+       ROW_STATUS read their reset values, and the configuration registers
+       and ERRORS read what they hold.
+
+Reset at the ports
+==================
+
+Each reset passes a three-stage synchroniser in its own domain, which samples
+the port for assertion and for release alike. The minimum length at the port
+is four cycles of the domain's own clock (``rst_n`` 4 ``clk`` cycles,
+``cfg_rst_n`` 4 ``cfg_clk`` cycles). The two resets may be asserted together
+or alone, in either order and with any overlap. ``test_mode`` bypasses the
+synchronisers.
+
+Counting edges of the domain's clock from the first edge that samples the
+port low, and from edge r, the first that samples it high again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - at the ports of the domain
+   * - 1, 2
+     - normal operation
+   * - 3
+     - A handshake at this edge still completes at the port, and its beat or
+       transaction is then lost with the rest of the domain's state. Right
+       after it every ready and valid output of the domain is low
+       (``st_ready``, ``rw_ready``, ``wr_valid``, ``mn_valid`` or the AXI
+       readies, ``axil_bvalid``, ``axil_rvalid`` and ``irq``).
+   * - 3 to r+2
+     - no port of the domain accepts or offers a transfer
+   * - r+3
+     - readies may rise, and the first handshake can occur at edge r+4
+
+An AXI transaction that the ``cfg_clk`` reset cuts off gets no response. A
+``clk`` reset discards every beat held in the block, and the start-up rules
+(section *Start-up after a reset*) apply to what follows. The effects of a
+reset of one domain alone on the registers and units are given in
+*Copper-DME specification*, section *Reset of one domain alone*.
