@@ -413,7 +413,7 @@ Peak fitter
 
 ::
 
-    C = max over the 1,024 values of c;  (px, py) its position
+    C = max over the 1,024 values of c, at position (px, py)
     tie = more than one position holds C
     W = c[py][(px-1) & 31]    E = c[py][(px+1) & 31]
     N = c[(py-1) & 31][px]    S = c[(py+1) & 31][px]
@@ -763,9 +763,8 @@ Pins
      - 21
 
 ``clk`` and ``cfg_clk`` sit next to each other at the centre of the south
-edge, where both trees start, so the skew between the two ports at the top
-stays small and can be bounded (*Copper-DME integration notes*, section
-*Clocks*).
+edge, where both trees start. The top delivers them at most 50 ps apart, and
+the crossing paths are timed with that skew added to the clock uncertainty.
 
 Clocking
 ========

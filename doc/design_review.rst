@@ -1,0 +1,193 @@
+=========================
+Copper-DME design review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Every finding below came
+with a failing case, and the plan was changed as stated before the RTL was
+written. A second round on the corrected plan found six more cases. Their
+fixes are part of *Copper-DME specification* and *Copper-DME interface*.
+
+The last column names the testbench run or flow run that covers each
+finding. Runs of the top-level testbench are named by their test case.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 33 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A column pass writes single samples into 64-bit words. With the bit
+       masks tied on, each write destroys the other sample, and read plus
+       write per sample needs twice the bank bandwidth (about 7,300 cycles a
+       tile).
+     - high
+     - ``A_BM`` driven per 32-bit half, an 8-entry write queue per spectrum
+       bank with reads first, and a cycle-exact bank schedule.
+     - not yet covered
+   * - R2
+     - With no fixed ``rw_`` order, sending the warp windows first makes
+       C(R, 0) about 8,500 cycles late (a row of about 208,500 cycles), and
+       sending the correlation windows first leaves the warp about 570 cycles
+       a tile.
+     - high
+     - ``rw_`` alternates C(R, c) and W(R−3, c). The warp takes at most
+       6,000 cycles a tile.
+     - not yet covered
+   * - R3
+     - The inverse column pass is not stored, so a peak at (31, 5) lacks its
+       neighbours (30, 5), (0, 5) across the wrap, and (31, 4), (31, 6), which
+       arrive in bit-reversed order.
+     - medium
+     - The peak fitter keeps column 0, the previous and the current column
+       of the surface (about 1,500 flops).
+     - not yet covered
+   * - R4
+     - A toggle crossing fires or loses events when one domain is reset
+       alone. ``rst_n`` alone clears the ``clk`` follower, which then sees a
+       pulse nobody wrote, and a sticky error can be cleared unread.
+     - high
+     - Every receiver of a crossing signal is re-loaded from its sender, with
+       no event, in its first cycle after release and while the sender is in
+       reset.
+     - not yet covered
+   * - R5
+     - A reset after beat 57 of a tile leaves a beat counter misframed, so
+       every later tile straddles two. A beat handshaken just as reset asserts
+       is lost.
+     - high
+     - Framing by tag change, a tile of the wrong length dropped and
+       flagged, the first tag after reset discarded, and reset assertion
+       synchronised.
+     - unit testbench ``tb_loader`` (reset mid-tile, truncated and long
+       tiles, first tag after reset). Top level not yet covered.
+   * - R6
+     - Missing neighbours count as zero in the relaxation. A uniform shift of
+       2.00 px with λ = 0.25 settles at 1.56 px mid-lane and 1.12 px at the
+       edges. After a reset the first fits read unwritten RS rows.
+     - high
+     - Existing neighbours weighted by (1 − λ)/n, a valid flag per RS and FM
+       row, and no commit until all three rows are valid.
+     - not yet covered
+   * - R7
+     - A comparator that takes mesh row R−2 only after warped row R−3 holds
+       ``mn_ready`` low. The FM commit stops, the warp waits on FM, and
+       ``wr_`` never completes.
+     - medium
+     - FM is written without waiting on ``mn_``, a reader of its own feeds
+       ``mn_``, and the fit waits only when ``mn_`` is five rows behind.
+     - not yet covered
+   * - R8
+     - A flat tile has 1,023 zero bins and no defined unit magnitude. With
+       ±1 grey of noise the peak lands anywhere and the mesh keeps it.
+     - high
+     - Normalizer floor, offset and quality 0 on a tie or a non-negative
+       denominator, and λ = 0 for low quality.
+     - not yet covered
+   * - R9
+     - Closing 7.8125 ns to zero slack leaves 500 to 1,000 endpoints
+       failing at 7.52 ns, 1,000 to 3,000 instances against about 1,050 a
+       round.
+     - high
+     - Base repair works to 7.52 ns with sign-off at 7.8125 ns, placed WNS at
+       7.52 ns at least 0 before freeze, failing endpoints at 7.52 ns
+       recorded on the routed base.
+     - not yet covered
+   * - R10
+     - SRAM input hold is 1.05 ns at the slow corner against a flop
+       clock-to-output of 0.38 ns, −0.73 ns on 788 inputs, about 1,500 delay
+       cells.
+     - medium
+     - SRAM clocks from an early tap about 0.8 ns ahead of the registers.
+     - not yet covered
+   * - R11
+     - Fixed band heights of 180, 350 and 420 µm put band C at 60 to 70%
+       local density while band A sits near 25%.
+     - medium
+     - Band heights from each band's synthesized area at one density (about
+       140, 250 and 560 µm), redone once ``N_MESH_UNITS`` is set.
+     - not yet covered
+
+The first round also checked and found sound the pins per edge, the wiring
+through the central gaps (300 to 490 crossing nets against about 1,500
+vertical tracks), the FFT feedback loop, the two-cycle mesh loop, the
+``cfg_clk`` crossing paths, the static IR drop and the insertion cap
+(estimated at 2.4 to 2.9 ns, so the 2.7 ns target is tight).
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 33 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a ``clk`` reset the first fits are skipped, so the warp windows
+       of the first rows never get their mesh rows. The warp waits on them,
+       both WW buffers stay full, and ``rw_`` blocks the correlation windows
+       behind them. The block stops.
+     - high
+     - The warp decides on a window once a tile of a row later than R'+2 has
+       started and no fit is pending. A window without its three mesh rows is
+       consumed, sends nothing, sets ERRORS b5 and counts a drop.
+     - not yet covered
+   * - S2
+     - A scan tile dropped for its length leaves the engine pairing each
+       scan tile with the previous column's window. Every later tile of the
+       lane is correlated against the wrong reference, and a reset of the
+       loader has the same effect.
+     - high
+     - The engine pairs buffers by tag and releases the older one of a
+       mismatch (ERRORS b4). RS keeps a written mask per row, so a missing
+       tile enters the fit as a rejected node.
+     - not yet covered
+   * - S3
+     - Port and crossing flops with an asynchronous reset change their
+       outputs through a reset-to-Q arc that no port budget or crossing path
+       times, so a neighbour can see a change in mid-cycle.
+     - medium
+     - The synchroniser samples the port for assertion too, and port and
+       crossing flops are cleared through D one cycle before the asynchronous
+       reset reaches them.
+     - not yet covered
+   * - S4
+     - The crossings between ``clk`` and ``cfg_clk`` are timed as
+       single-period paths with aligned edges, but the plan put the
+       ``cfg_clk`` pin on the North edge and bounded nothing between the two
+       ports. Any skew at the top comes straight off those paths.
+     - high
+     - Both clock pins sit at the centre of the south edge, where both trees
+       start. The top delivers them at most 50 ps apart, and the crossing
+       paths are timed with that skew added to the uncertainty.
+     - not yet covered
+   * - S5
+     - A configuration write acknowledged during a ``clk`` reset, or just
+       after it before the shadow is re-loaded, never reaches ``clk``. A second
+       write can also change the bus while ``clk`` is still copying the
+       first.
+     - high
+     - AXI writes are held off while ``clk`` is not alive as seen in
+       ``cfg_clk`` and while an earlier configuration write is not yet
+       acknowledged.
+     - not yet covered
+   * - S6
+     - The relaxation has no defined start value for a rejected node or for
+       a row without an accepted node, so model and RTL can differ and a
+       fully rejected row has nothing to relax from.
+     - medium
+     - Start values from the nearest accepted node in the row, else from
+       the previous fit's final row when the window moved by exactly one row,
+       else 0.
+     - not yet covered

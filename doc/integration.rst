@@ -1,0 +1,243 @@
+=================================
+Copper-DME integration notes
+=================================
+
+Copper-DME is a hard block of the inspection SoC, one for each 1,024-pixel
+lane of the line-scan camera. It takes scan tiles and reference windows from
+the frame store on its West edge, sends the warped reference and the mesh
+nodes to the defect comparator on its East edge, and is configured over
+AXI4-Lite on its North edge. The clock, reset and test pins sit at the centre
+of the south edge.
+
+These notes give what the top must provide and may rely on. The port
+behaviour is specified in *Copper-DME interface* and the block's design in
+*Copper-DME specification*.
+
+Outline and layers
+==================
+
+- The outline is a rectangle about 2,020 x 1,680 µm, 1.2:1 wide (an estimate
+  until the first synthesis fixes it).
+- The block routes signals on Metal1 to Metal5 and its supply grid on Metal5
+  and TopMetal1. The top must not route on those layers over the block.
+- TopMetal2 belongs to the top, over the block too. The block has no signal
+  and no grid on it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - clock
+     - base
+     - ECO revision
+     - requirement at the pin
+   * - ``clk``
+     - 7.8125 ns
+     - 7.52 ns
+     - main clock
+   * - ``cfg_clk``
+     - 15.625 ns
+     - 15.04 ns
+     - half of ``clk``, same source, rising edges aligned
+   * - both, scan shift
+     - 40 ns
+     - 40 ns
+     - 25 MHz
+
+The block times every path between ``clk`` and ``cfg_clk`` as a single-period
+synchronous path, so the two clocks must come from one source with their
+rising edges aligned. The top delivers ``cfg_clk`` as its own port, divided
+outside the block, and its rising edges at our ``cfg_clk`` pin must lie within
+50 ps of the coincident rising edges at our ``clk`` pin, at every corner. The
+two pins sit next to each other at the centre of the south edge, and the
+block's crossing paths are timed with these 50 ps added to the clock
+uncertainty. More skew at the pins comes straight off those paths.
+
+Inside the block each clock has its own tree from the south-edge centre, with
+an insertion delay of at most 3.0 ns at the slow corner to match the
+neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
+sizing in the ECO rounds. The ``clk`` and ``cfg_clk`` trees are balanced to
+each other. The SRAM clock pins take an early tap of the ``clk`` tree, about
+0.8 ns ahead of the registers, which the top does not see.
+
+The top has no asynchronous clock to cross into the block. There is no clock
+output.
+
+Resets
+======
+
+- ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
+  domain, both active low.
+- Each may be asserted and released at any time. The block synchronises both
+  edges in its own domain, so no reset synchroniser is needed at the top.
+- Each must stay asserted for at least four cycles of its own clock
+  (``rst_n`` 4 ``clk`` cycles, ``cfg_rst_n`` 4 ``cfg_clk`` cycles), with that
+  clock running.
+- The two may be asserted together or alone, in either order and with any
+  overlap.
+- In scan shift (``test_mode`` = 1) the synchronisers are bypassed and the
+  resets act straight from the pins.
+
+A reset of one domain alone is safe. After a ``clk`` reset the configuration
+written over AXI4-Lite is kept and reloaded into the ``clk`` side, and AXI
+writes wait until the ``clk`` domain is alive again. After a ``cfg_clk`` reset
+the registers return to their reset values while the stream side goes on.
+
+Port budgets
+============
+
+All budgets count from the mean clock arrival at the block's registers, as a
+fraction of the period of the port's clock. Every output is driven straight
+from a flop and every input goes into a flop. The block is characterized with
+an ``sg13g2_buf_4`` driving each input and 25 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - input delay
+     - output delay
+     - side
+   * - ``st_``, ``rw_``
+     - 45%
+     - 50%
+     - West
+   * - ``wr_``
+     - 45%
+     - 50%
+     - East
+   * - ``mn_``
+     - 45%
+     - 40%
+     - East
+   * - ``axil_``, ``irq``
+     - 50%
+     - 50%
+     - North
+   * - resets, scan and test ports
+     - 50%
+     - 50%
+     - South
+
+Duties of the frame store
+=========================
+
+The frame store drives ``st_`` and ``rw_``. For each tile row R it has these
+duties:
+
+- It sends the scan tiles (R, 0) to (R, L−1) on ``st_``, 128 beats each.
+- It sends C(R, c) followed by W(R−3, c) on ``rw_`` for c = 0 to L−1, 200
+  beats each.
+- It tags every beat of a tile or window with that tile's tag. In this order
+  consecutive tiles of a stream always differ in tag, which is what frames
+  them.
+- It keeps each beat stable from valid until the handshake, and never waits
+  for ready before raising valid.
+- It drives the two streams independently. ``rw_ready`` can stay low while
+  the block waits for a warp buffer, and ``st_`` must not wait on it, nor the
+  other way round.
+
+At full rate a row of 32 tiles must arrive within 207,500 ``clk`` cycles at
+7.52 ns. The block accepts ``st_`` at up to one beat every two cycles and
+``rw_`` at one beat a cycle, far above that rate.
+
+After a ``clk`` reset the first tag on each stream is discarded. The frame
+store does not need to resynchronise, since the block frames by tag and
+recovers from any restart point. It does not replay anything after a reset.
+
+Duties of the defect comparator
+===============================
+
+The comparator takes ``wr_`` (warped tiles, 128 beats each) and ``mn_`` (one
+beat for each mesh node) on separate handshakes. It has these duties:
+
+- It accepts each port without waiting for the other, because ``mn_`` leads
+  ``wr_`` by one tile row.
+- It takes the ``mn_`` nodes of a row within four rows of their commit. The
+  mesh fitter stops when the ``mn_`` side is five committed rows behind, and
+  the warp and then ``rw_`` stall behind it.
+- It takes ``wr_`` at the row rate on average (128 beats per tile). A stalled
+  ``wr_`` fills the warp buffers and then holds ``rw_``.
+- It matches tiles by tag, because a warp window dropped for a missing mesh
+  row leaves a gap in ``wr_``.
+
+After a ``clk`` reset the first mesh row arrives on ``mn_`` three frames
+later and the first warped tile five frames later. The warp windows in
+between are dropped by design and set ERRORS bit 5 (*Copper-DME interface*,
+section *Start-up after a reset*), which the driver should clear once the
+first warped tile has arrived.
+
+Scan and test
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - use
+   * - ``test_mode``
+     - 1 in scan shift. Bypasses the reset synchronisers and opens every
+       clock gate. 0 in functional mode.
+   * - ``scan_en``
+     - 1 shifts the chains, 0 captures. Buffered inside the block.
+   * - ``scan_in[7:0]``
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - chain outputs
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1 and both clocks run at 25 MHz. Every flop is a scan
+flop. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops,
+no chain mixes the two clocks, and the chains of one domain are balanced in
+length. In shift, ``clk`` clocks chains 0 to 6 and ``cfg_clk`` clocks chain 7.
+
+Power
+=====
+
+The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps. They
+run the full height of the outline, over the macros too. Underneath, Metal5
+straps run horizontally over the whole core and cross the SRAM supply pins on
+Metal4.
+
+The top connects from TopMetal2. It runs horizontal TopMetal2 rails for VDD
+and VSS across the block at a pitch of 200 µm and drops a TopVia2 at every
+crossing with a strap of the same net. These crossings are the block's supply
+sources, and its IR drop is computed with a source at each one.
+
+Static IR drop is limited to 3% of the supply on each rail, and the drops of
+the top and of this block add. The block takes 2% (24 mV at 1.2 V) from the
+crossings down to the cell rails. The top keeps 1% (12 mV) for everything up
+to the crossings.
+
+Views
+=====
+
+For each revision (base at 7.8125 ns, ECO at 7.52 ns) the block is delivered
+with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the routed layout, macros merged
+   * - LEF
+     - outline, pins on their sides, the TopMetal1 supply pins, routing
+       obstructions on Metal1 to Metal5 and TopMetal1
+   * - Liberty
+     - timing views at the slow and fast corners, from the routed layout
+   * - netlist
+     - the routed Verilog netlist, scan chains stitched
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - the block's constraints for each mode (``func``, ``shift``)
+
+The Makefile of the repository builds every view from a clean checkout.
