@@ -391,3 +391,688 @@ def split_tag(tag):
 
 def rs_address(row, col):
     return (row % 8) * 32 + col
+
+
+# MESH FIT
+
+MeshFit = namedtuple("MeshFit", "commit final start accepted median weights lambdas sweeps")
+
+
+def _lower_median(values):
+    ordered = sorted(values)
+    return ordered[(len(ordered) - 1) // 2]
+
+
+def mesh_median(raw, lane_tiles, quality_min):
+    """Per node (med_x, med_y) over the accepted 3x3 neighbourhood, or None when none is accepted."""
+    quality_ok = [[raw[r][c][2] >= quality_min for c in range(lane_tiles)] for r in range(3)]
+    median = [[None] * lane_tiles for _ in range(3)]
+    for r in range(3):
+        for c in range(lane_tiles):
+            xs, ys = [], []
+            for rr in range(max(0, r - 1), min(2, r + 1) + 1):
+                for cc in range(max(0, c - 1), min(lane_tiles - 1, c + 1) + 1):
+                    if quality_ok[rr][cc]:
+                        xs.append(raw[rr][cc][0])
+                        ys.append(raw[rr][cc][1])
+            if xs:
+                median[r][c] = (_lower_median(xs), _lower_median(ys))
+    return quality_ok, median
+
+
+def mesh_weights(lane_tiles, accepted, lam):
+    lambdas = [[lam if accepted[r][c] else 0 for c in range(lane_tiles)] for r in range(3)]
+    weights = [[0] * lane_tiles for _ in range(3)]
+    for r in range(3):
+        for c in range(lane_tiles):
+            count = (c > 0) + (c < lane_tiles - 1) + (r > 0) + (r < 2)
+            weights[r][c] = ((4096 - lambdas[r][c]) * NEIGHBOUR_SCALE[count] + 32768) >> 16
+    return weights, lambdas
+
+
+def mesh_fit(raw, lane_tiles=32, lam=1024, sweeps=32, quality_min=1024, outlier_max=512,
+             previous=None, trace=False):
+    """Fit of one three-row window.
+
+    raw: 3 rows (oldest first) of at least lane_tiles (dx, dy, q); unwritten entries as (0, 0, 0).
+    previous: final 3-row state [(dx, dy)] of the previous fit when the reuse rule holds, else None.
+    Returns MeshFit; commit is row 1 as a list of (dx, dy); final the 3-row state after the last sweep.
+    """
+    L = lane_tiles
+    raw = [[tuple(int(v) for v in raw[r][c]) for c in range(L)] for r in range(3)]
+
+    # quality and median rejection
+    quality_ok, median = mesh_median(raw, L, quality_min)
+    accepted = [[False] * L for _ in range(3)]
+    for r in range(3):
+        for c in range(L):
+            if quality_ok[r][c] and median[r][c] is not None:
+                dx, dy, _ = raw[r][c]
+                accepted[r][c] = (abs(dx - median[r][c][0]) <= outlier_max
+                                  and abs(dy - median[r][c][1]) <= outlier_max)
+
+    # start values
+    start = [[(0, 0)] * L for _ in range(3)]
+    for r in range(3):
+        columns = [c for c in range(L) if accepted[r][c]]
+        for c in range(L):
+            if columns:
+                nearest = min(columns, key=lambda k: (abs(k - c), k))
+                start[r][c] = raw[r][nearest][:2]
+            elif previous is not None:
+                source = r + 1 if r < 2 else 2
+                start[r][c] = tuple(previous[source][c])
+
+    weights, lambdas = mesh_weights(L, accepted, lam)
+
+    # relaxation sweeps
+    state = [list(row) for row in start]
+    history = [start] if trace else None
+    for _ in range(sweeps):
+        new = [[None] * L for _ in range(3)]
+        for r in range(3):
+            for component in range(2):
+                for c in range(L):
+                    total = 0
+                    if c + 1 < L:
+                        total += state[r][c + 1][component]
+                    if r > 0:
+                        total += state[r - 1][c][component]
+                    if r < 2:
+                        total += state[r + 1][c][component]
+                    partial = weights[r][c] * total + lambdas[r][c] * raw[r][c][component]
+                    if c > 0:
+                        value = (weights[r][c] * new[r][c - 1][component] + partial + 2048) >> 12
+                    else:
+                        value = (partial + 2048) >> 12
+                    value = saturate(value)
+                    if component == 0:
+                        new[r][c] = (value, None)
+                    else:
+                        new[r][c] = (new[r][c][0], value)
+        state = new
+        if trace:
+            history.append([list(row) for row in state])
+
+    return MeshFit([tuple(v) for v in state[1]], [list(row) for row in state], start, accepted,
+                   median, weights, lambdas, history)
+
+
+# WARP
+
+def warp_tile(window, mesh, col, lane_tiles=32):
+    """Backward warp of one 40x40 window.
+
+    mesh: 3 rows (R'-1, R', R'+1), each indexable by column 0..lane_tiles-1 giving (dx, dy).
+    Returns (pixels 32x32 [y][x], clamp_count).
+    """
+    p = np.asarray(window, dtype=np.int64)
+    L = lane_tiles
+
+    def limit(k):
+        return min(max(k, 0), L - 1)
+
+    out = [[0] * TILE for _ in range(TILE)]
+    clamps = 0
+    for y in range(TILE):
+        if y < 16:
+            row_a, row_b, fy = 0, 1, y + 16
+        else:
+            row_a, row_b, fy = 1, 2, y - 16
+        for x in range(TILE):
+            if x < 16:
+                col_a, col_b, fx = limit(col - 1), limit(col), x + 16
+            else:
+                col_a, col_b, fx = limit(col), limit(col + 1), x - 16
+            shift = []
+            clamped = False
+            for component in range(2):
+                d = ((32 - fx) * (32 - fy) * mesh[row_a][col_a][component]
+                     + fx * (32 - fy) * mesh[row_a][col_b][component]
+                     + (32 - fx) * fy * mesh[row_b][col_a][component]
+                     + fx * fy * mesh[row_b][col_b][component] + 512) >> 10
+                e = -d
+                if e < -1024 or e > 1023:
+                    clamped = True
+                    e = max(-1024, min(1023, e))
+                shift.append(e)
+            clamps += clamped
+            wy = (y + 4) * 256 + shift[1]
+            wx = (x + 4) * 256 + shift[0]
+            y0, ay = wy >> 8, wy & 255
+            x0, ax = wx >> 8, wx & 255
+            out[y][x] = int(((256 - ax) * (256 - ay) * p[y0, x0] + ax * (256 - ay) * p[y0, x0 + 1]
+                             + (256 - ax) * ay * p[y0 + 1, x0] + ax * ay * p[y0 + 1, x0 + 1]
+                             + 32768) >> 16)
+    return out, clamps
+
+
+def tile_beats(pixels):
+    """Pixels [y][x] to 64-bit beats, 8 a beat, pixel 0 in bits 7:0, raster order."""
+    flat = [int(v) & 0xFF for row in pixels for v in row]
+    beats = []
+    for start in range(0, len(flat), 8):
+        word = 0
+        for k in range(8):
+            word |= flat[start + k] << (8 * k)
+        beats.append(word)
+    return beats
+
+
+def beats_to_pixels(beats, width):
+    flat = []
+    for word in beats:
+        flat.extend((word >> (8 * k)) & 0xFF for k in range(8))
+    return [flat[y * width:(y + 1) * width] for y in range(len(flat) // width)]
+
+
+# LOADER FRAMING
+
+ST_BEATS = 128
+RW_BEATS = 200
+ERR_ST_SEQUENCE, ERR_RW_SEQUENCE, ERR_ST_LENGTH, ERR_RW_LENGTH, ERR_PAIRING, ERR_WARP_DROP = range(6)
+
+Frame = namedtuple("Frame", "tag beats")
+
+
+def next_scan_tag(tag, lane_tiles):
+    _, row, col = split_tag(tag)
+    if col >= lane_tiles - 1:
+        return make_tag(row + 1, 0)
+    return make_tag(row, col + 1)
+
+
+def next_window_tag(tag, lane_tiles):
+    warp, row, col = split_tag(tag)
+    if not warp:
+        return make_tag(row - 3, col, True)
+    if col >= lane_tiles - 1:
+        return make_tag(row + 4, 0)
+    return make_tag(row + 3, col + 1)
+
+
+class StreamFramer:
+    """Tag framing of one West stream; feed beats, collect frames and error events."""
+
+    def __init__(self, scan):
+        self.scan = scan
+        self.length = ST_BEATS if scan else RW_BEATS
+        self.sequence_error = ERR_ST_SEQUENCE if scan else ERR_RW_SEQUENCE
+        self.length_error = ERR_ST_LENGTH if scan else ERR_RW_LENGTH
+        self.reset()
+
+    def reset(self):
+        self.previous_tag = None
+        self.discarding = False
+        self.tag = None
+        self.beats = []
+        self.complete = False
+        self.overlong = False
+        self.have_expectation = False
+        self.expected = None
+
+    def _successor(self, tag, lane_tiles):
+        return next_scan_tag(tag, lane_tiles) if self.scan else next_window_tag(tag, lane_tiles)
+
+    def beat(self, data, tag, lane_tiles=32):
+        """Returns a list of events: ('frame', Frame), ('error', bit), ('drop', reason)."""
+        events = []
+        tag &= 0xFFFF
+
+        # first tag after reset
+        if self.previous_tag is None:
+            self.previous_tag = tag
+            self.discarding = True
+            return events
+
+        if tag == self.previous_tag:
+            if self.discarding:
+                return events
+            if self.complete:
+                if not self.overlong:
+                    self.overlong = True
+                    events.append(("error", self.length_error))
+                    events.append(("drop", "overlong"))
+                return events
+        else:
+            # tag change
+            if not self.discarding and self.tag is not None and not self.complete:
+                events.append(("error", self.length_error))
+                events.append(("drop", "short"))
+            self.discarding = False
+            self.previous_tag = tag
+            self.tag = tag
+            self.beats = []
+            self.complete = False
+            self.overlong = False
+            if self.have_expectation:
+                if tag != self.expected:
+                    events.append(("error", self.sequence_error))
+                self.expected = self._successor(tag, lane_tiles)
+            events.append(("start", tag))
+
+        self.beats.append(data)
+        if len(self.beats) == self.length:
+            self.complete = True
+            if not self.have_expectation:
+                self.have_expectation = True
+                self.expected = self._successor(tag, lane_tiles)
+            events.append(("frame", Frame(tag, list(self.beats))))
+        return events
+
+
+def frame_stream(beats, scan, lane_tiles=32):
+    """Frame a list of (data, tag) beats. Returns (frames, errors, drops)."""
+    framer = StreamFramer(scan)
+    frames, errors, drops = [], set(), 0
+    for data, tag in beats:
+        for kind, value in framer.beat(data, tag, lane_tiles):
+            if kind == "frame":
+                frames.append(value)
+            elif kind == "error":
+                errors.add(value)
+            elif kind == "drop":
+                drops += 1
+    return frames, errors, drops
+
+
+def scan_pixels(beats):
+    return np.array(beats_to_pixels(beats, TILE), dtype=np.int64)
+
+
+def window_pixels(beats):
+    return np.array(beats_to_pixels(beats, WINDOW), dtype=np.int64)
+
+
+# TILE PAIRING
+
+def tag_later(a, b):
+    """(row, col) of tag a later than that of tag b."""
+    _, row_a, col_a = split_tag(a)
+    _, row_b, col_b = split_tag(b)
+    if row_a != row_b:
+        return row_later(row_a, row_b)
+    return col_a > col_b
+
+
+def pair_step(scan_tag, window_tag):
+    """Decision on the two oldest full buffers: 'start', 'release_scan' or 'release_window'."""
+    if (scan_tag & 0x7FFF) == (window_tag & 0x7FFF):
+        return "start"
+    return "release_window" if tag_later(scan_tag, window_tag) else "release_scan"
+
+
+def pair_tiles(scan_tags, window_tags):
+    """Merge two tag sequences. Returns list of ('start', tag) / ('release_scan', tag) / ('release_window', tag)."""
+    result = []
+    i = j = 0
+    while i < len(scan_tags) and j < len(window_tags):
+        decision = pair_step(scan_tags[i], window_tags[j])
+        if decision == "start":
+            result.append(("start", scan_tags[i] & 0x7FFF))
+            i += 1
+            j += 1
+        elif decision == "release_scan":
+            result.append((decision, scan_tags[i]))
+            i += 1
+        else:
+            result.append((decision, window_tags[j]))
+            j += 1
+    return result
+
+
+# BLOCK MODEL
+
+REGISTER_ADDRESS = {
+    "ID": 0x000, "CTRL": 0x004, "LANE_TILES": 0x008, "LAMBDA": 0x00C, "SWEEPS": 0x010,
+    "QUALITY_MIN": 0x014, "OUTLIER_MAX": 0x018, "MAG_FLOOR": 0x01C, "STATUS": 0x020,
+    "ERRORS": 0x024, "IRQ_ENABLE": 0x028, "TILE_COUNT": 0x02C, "CLAMP_COUNT": 0x030,
+    "DROP_COUNT": 0x034, "ROW_STATUS": 0x038,
+}
+ID_VALUE = 0x444D4531
+CONFIG_FIELDS = {0x00C: ("LAMBDA", 0xFFF), 0x010: ("SWEEPS", 0x7F), 0x014: ("QUALITY_MIN", 0xFFFF),
+                 0x018: ("OUTLIER_MAX", 0xFFFF), 0x01C: ("MAG_FLOOR", 0xFFFFFFFF)}
+ENGINE_ERRORS = (1 << ERR_PAIRING) | (1 << ERR_WARP_DROP)
+
+
+class ModelError(Exception):
+    pass
+
+
+class _RowSlot:
+    def __init__(self):
+        self.used = False
+        self.row = 0
+        self.mask = 0
+        self.complete = False
+        self.data = [(0, 0, 0)] * COLUMNS
+
+
+class _MeshSlot:
+    def __init__(self):
+        self.valid = False
+        self.row = 0
+        self.data = [None] * COLUMNS
+
+
+class Block:
+    """Transaction-level model of copper_dme.
+
+    Feed transfers in the order they happen with st_beat, rw_beat, write, reset and idle (or run with a list
+    of event tuples). Every unit works as soon as its inputs allow. Outputs collect in mn_beats and wr_beats
+    as (segment, word) and (segment, data, tag); a clk reset closes a segment, and the output of a closed
+    segment may legitimately be cut short by that reset.
+    """
+
+    def __init__(self, strict=True):
+        self.strict = strict
+        self.mn_beats = []
+        self.wr_beats = []
+        self.log = []
+        self.violations = []
+        self.segment = 0
+        self.uncertain_errors = 0
+        self.errors_since_idle = 0
+        self._reset_cfg()
+        self._reset_clk()
+
+    # RESETS
+
+    def _reset_cfg(self):
+        self.config = dict(DEFAULTS)
+        self.errors = 0
+        self.irq_enable = 0
+
+    def _reset_clk(self):
+        self.shadow = dict(self.config)
+        self.scan_framer = StreamFramer(True)
+        self.window_framer = StreamFramer(False)
+        self.scan_queue = []
+        self.window_queue = []
+        self.warp_queue = []
+        self.scan_filling = False
+        self.window_filling = None
+        self.previous_tile_row = None
+        self.last_row_start = None
+        self.rs = [_RowSlot() for _ in range(8)]
+        self.fm = [_MeshSlot() for _ in range(8)]
+        self.kept_state = [[(0, 0)] * COLUMNS for _ in range(3)]
+        self.previous_ran = False
+        self.previous_base = None
+        self.tile_count = 0
+        self.clamp_count = 0
+        self.drop_count = 0
+        self.row_status = 0
+
+    def reset(self, domain="both"):
+        """Reset of 'clk', 'cfg' or 'both' at a beat boundary."""
+        self.log.append(("reset", domain))
+        self.uncertain_errors |= self.errors_since_idle
+        if domain in ("cfg", "both"):
+            self._reset_cfg()
+        if domain in ("clk", "both"):
+            self._reset_clk()
+            self.segment += 1
+        else:
+            self.shadow = dict(self.config)
+        self.errors_since_idle = 0
+
+    def idle(self):
+        """The bench has seen the block idle: every event so far has surely happened in the RTL."""
+        self.errors_since_idle = 0
+
+    # REGISTERS
+
+    def write(self, address, value):
+        value &= 0xFFFFFFFF
+        self.log.append(("write", address, value))
+        if address == 0x004:
+            if value & 1:
+                self.tile_count = 0
+                self.clamp_count = 0
+                self.drop_count = 0
+            return
+        if address == 0x008:
+            field = value & 0x3F
+            self.config["LANE_TILES"] = 32 if field == 0 or field > 32 else field
+        elif address in CONFIG_FIELDS:
+            name, mask = CONFIG_FIELDS[address]
+            self.config[name] = value & mask
+        elif address == 0x024:
+            self.errors &= ~value & 0x3F
+            return
+        elif address == 0x028:
+            self.irq_enable = value & 0x3F
+            return
+        else:
+            return
+        self.shadow = dict(self.config)
+
+    def read(self, address):
+        table = {
+            0x000: ID_VALUE,
+            0x008: self.config["LANE_TILES"],
+            0x00C: self.config["LAMBDA"],
+            0x010: self.config["SWEEPS"],
+            0x014: self.config["QUALITY_MIN"],
+            0x018: self.config["OUTLIER_MAX"],
+            0x01C: self.config["MAG_FLOOR"],
+            0x020: 1,
+            0x024: self.errors,
+            0x028: self.irq_enable,
+            0x02C: self.tile_count,
+            0x030: self.clamp_count,
+            0x034: self.drop_count,
+            0x038: self.row_status,
+        }
+        return table.get(address, 0)
+
+    @property
+    def irq(self):
+        return int((self.errors & self.irq_enable) != 0)
+
+    def _error(self, bit):
+        self.errors |= 1 << bit
+        if (1 << bit) & ENGINE_ERRORS:
+            self.errors_since_idle |= 1 << bit
+        self.log.append(("error", bit))
+
+    def _drop(self, what):
+        self.drop_count = (self.drop_count + 1) & 0xFFFFFFFF
+        self.log.append(("drop", what))
+
+    def _violation(self, text):
+        self.violations.append(text)
+        if self.strict:
+            raise ModelError(text)
+
+    # WEST STREAMS
+
+    def st_beat(self, data, tag):
+        if len(self.scan_queue) >= 2:
+            self._violation("st_ beat while both ST buffers are full")
+        for kind, value in self.scan_framer.beat(data, tag, self.shadow["LANE_TILES"]):
+            if kind == "frame":
+                self.scan_queue.append(value)
+            elif kind == "error":
+                self._error(value)
+            elif kind == "drop":
+                self._drop("st " + value)
+        self._advance()
+
+    def rw_beat(self, data, tag):
+        warp = (tag >> 15) & 1
+        queue = self.warp_queue if warp else self.window_queue
+        if len(queue) >= 2:
+            self._violation("rw_ beat while both %s buffers are full" % ("WW" if warp else "RW"))
+        for kind, value in self.window_framer.beat(data, tag, self.shadow["LANE_TILES"]):
+            if kind == "frame":
+                if value.tag & 0x8000:
+                    self.warp_queue.append(value)
+                else:
+                    self.window_queue.append(value)
+            elif kind == "error":
+                self._error(value)
+            elif kind == "drop":
+                self._drop("rw " + value)
+        self._advance()
+
+    def run(self, events):
+        for event in events:
+            kind = event[0]
+            if kind == "st":
+                self.st_beat(event[1], event[2])
+            elif kind == "rw":
+                self.rw_beat(event[1], event[2])
+            elif kind == "write":
+                self.write(event[1], event[2])
+            elif kind == "reset":
+                self.reset(event[1])
+            elif kind == "idle":
+                self.idle()
+            else:
+                raise ValueError("unknown event %r" % (kind,))
+        return self
+
+    # UNITS
+
+    def _advance(self):
+        progress = True
+        while progress:
+            progress = self._engine_step() or self._warp_step()
+
+    def _engine_step(self):
+        if not self.scan_queue or not self.window_queue:
+            return False
+        scan, window = self.scan_queue[0], self.window_queue[0]
+        decision = pair_step(scan.tag, window.tag)
+        if decision == "release_scan":
+            self.scan_queue.pop(0)
+            self._error(ERR_PAIRING)
+            self._drop("pair st %04x" % scan.tag)
+            return True
+        if decision == "release_window":
+            self.window_queue.pop(0)
+            self._error(ERR_PAIRING)
+            self._drop("pair rw %04x" % window.tag)
+            return True
+
+        self.scan_queue.pop(0)
+        self.window_queue.pop(0)
+        _, row, col = split_tag(scan.tag)
+        if self.previous_tile_row is None or row != self.previous_tile_row:
+            self._row_start(row)
+        self.previous_tile_row = row
+
+        shift = raw_shift(scan_pixels(scan.beats), window_pixels(window.beats), self.shadow["MAG_FLOOR"])
+        self._write_raw(row, col, shift)
+        return True
+
+    def _write_raw(self, row, col, shift):
+        slot = self.rs[row % 8]
+        if not slot.used or slot.row != row:
+            slot.used = True
+            slot.row = row
+            slot.mask = 0
+            slot.complete = False
+        slot.mask |= 1 << col
+        slot.data[col] = shift
+        self.tile_count = (self.tile_count + 1) & 0xFFFFFFFF
+        self.log.append(("rs", row, col) + tuple(shift))
+
+    def _row_start(self, row):
+        ended = self.previous_tile_row
+        if ended is not None:
+            slot = self.rs[ended % 8]
+            if slot.used and slot.row == ended:
+                slot.complete = True
+        self.last_row_start = row
+        self.log.append(("row_start", row))
+        self._fit(row)
+
+    def _fit(self, frame):
+        rows = [(frame - 3 + k) % ROWS for k in range(3)]
+        slots = [self.rs[r % 8] for r in rows]
+        if not all(s.used and s.row == r and s.complete for s, r in zip(slots, rows)):
+            self.previous_ran = False
+            self.log.append(("fit", frame, "skip"))
+            return
+
+        config = self.shadow
+        L = config["LANE_TILES"]
+        raw = [[s.data[c] if (s.mask >> c) & 1 else (0, 0, 0) for c in range(L)] for s in slots]
+        previous = None
+        if self.previous_ran and self.previous_base == (frame - 4) % ROWS:
+            previous = self.kept_state
+        result = mesh_fit(raw, L, config["LAMBDA"], config["SWEEPS"], config["QUALITY_MIN"],
+                          config["OUTLIER_MAX"], previous)
+
+        for r in range(3):
+            self.kept_state[r] = list(result.final[r]) + self.kept_state[r][L:]
+        self.previous_ran = True
+        self.previous_base = rows[0]
+
+        committed = rows[1]
+        slot = self.fm[committed % 8]
+        slot.valid = True
+        slot.row = committed
+        for c in range(L):
+            slot.data[c] = result.commit[c]
+        self.row_status = (1 << 16) | committed
+        self.log.append(("fit", frame, "run"))
+        self.log.append(("commit", committed) + tuple(result.commit))
+
+        for c in range(L):
+            dx, dy = result.commit[c]
+            self.mn_beats.append((self.segment, pack_mn(dx, dy, committed, c)))
+
+    def _warp_step(self):
+        if not self.warp_queue or self.last_row_start is None:
+            return False
+        window = self.warp_queue[0]
+        _, row, col = split_tag(window.tag)
+        if not row_later(self.last_row_start, (row + 2) % ROWS):
+            return False
+        self.warp_queue.pop(0)
+
+        L = self.shadow["LANE_TILES"]
+        needed = [(row - 1) % ROWS, row, (row + 1) % ROWS]
+        slots = [self.fm[r % 8] for r in needed]
+        if not all(s.valid and s.row == r for s, r in zip(slots, needed)):
+            self._error(ERR_WARP_DROP)
+            self._drop("warp %04x" % window.tag)
+            return True
+
+        mesh = []
+        for s in slots:
+            values = []
+            for c in range(L):
+                if s.data[c] is None:
+                    self._violation("warp reads an FM column that no fit has written")
+                    values.append((0, 0))
+                else:
+                    values.append(s.data[c])
+            mesh.append(values)
+        pixels, clamps = warp_tile(window_pixels(window.beats), mesh, col, L)
+        self.clamp_count = min(self.clamp_count + clamps, 0xFFFFFFFF)
+        for word in tile_beats(pixels):
+            self.wr_beats.append((self.segment, word, window.tag))
+        self.log.append(("warp", window.tag, clamps))
+        return True
+
+    # RESULTS
+
+    def counters(self):
+        return {"TILE_COUNT": self.tile_count, "CLAMP_COUNT": self.clamp_count,
+                "DROP_COUNT": self.drop_count, "ROW_STATUS": self.row_status, "ERRORS": self.errors}
+
+    def expected(self):
+        """Outputs by clk segment. A segment with exact=False may be cut short in the RTL."""
+        segments = []
+        for index in range(self.segment + 1):
+            segments.append({
+                "exact": index == self.segment,
+                "mn": [w for s, w in self.mn_beats if s == index],
+                "wr": [(d, t) for s, d, t in self.wr_beats if s == index],
+            })
+        return segments
