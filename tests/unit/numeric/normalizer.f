@@ -1,0 +1,2 @@
+../../../rtl/dme_normalizer.sv
+tb_normalizer.sv
