@@ -510,7 +510,7 @@ def warp_tile(window, mesh, col, lane_tiles=32):
     L = lane_tiles
 
     def limit(k):
-        return min(max(k, 0), L - 1)
+        return k if 0 <= k < L else col
 
     out = [[0] * TILE for _ in range(TILE)]
     clamps = 0
@@ -733,6 +733,7 @@ ID_VALUE = 0x444D4531
 CONFIG_FIELDS = {0x00C: ("LAMBDA", 0xFFF), 0x010: ("SWEEPS", 0x7F), 0x014: ("QUALITY_MIN", 0xFFFF),
                  0x018: ("OUTLIER_MAX", 0xFFFF), 0x01C: ("MAG_FLOOR", 0xFFFFFFFF)}
 ENGINE_ERRORS = (1 << ERR_PAIRING) | (1 << ERR_WARP_DROP)
+INPUT_QUEUE = 2
 
 
 class ModelError(Exception):
@@ -787,11 +788,11 @@ class Block:
         self.shadow = dict(self.config)
         self.scan_framer = StreamFramer(True)
         self.window_framer = StreamFramer(False)
+        self.scan_input = []
+        self.window_input = []
         self.scan_queue = []
         self.window_queue = []
         self.warp_queue = []
-        self.scan_filling = False
-        self.window_filling = None
         self.previous_tile_row = None
         self.last_row_start = None
         self.rs = [_RowSlot() for _ in range(8)]
@@ -833,8 +834,7 @@ class Block:
                 self.drop_count = 0
             return
         if address == 0x008:
-            field = value & 0x3F
-            self.config["LANE_TILES"] = 32 if field == 0 or field > 32 else field
+            self.config["LANE_TILES"] = 32 if value == 0 or value > 32 else value
         elif address in CONFIG_FIELDS:
             name, mask = CONFIG_FIELDS[address]
             self.config[name] = value & mask
@@ -873,6 +873,7 @@ class Block:
 
     def _error(self, bit):
         self.errors |= 1 << bit
+        self.uncertain_errors &= ~(1 << bit)
         if (1 << bit) & ENGINE_ERRORS:
             self.errors_since_idle |= 1 << bit
         self.log.append(("error", bit))
@@ -889,32 +890,49 @@ class Block:
     # WEST STREAMS
 
     def st_beat(self, data, tag):
-        if len(self.scan_queue) >= 2:
-            self._violation("st_ beat while both ST buffers are full")
-        for kind, value in self.scan_framer.beat(data, tag, self.shadow["LANE_TILES"]):
-            if kind == "frame":
-                self.scan_queue.append(value)
-            elif kind == "error":
-                self._error(value)
-            elif kind == "drop":
-                self._drop("st " + value)
-        self._advance()
+        self.scan_input.append((data, tag & 0xFFFF))
+        self._take_inputs()
 
     def rw_beat(self, data, tag):
-        warp = (tag >> 15) & 1
-        queue = self.warp_queue if warp else self.window_queue
-        if len(queue) >= 2:
-            self._violation("rw_ beat while both %s buffers are full" % ("WW" if warp else "RW"))
-        for kind, value in self.window_framer.beat(data, tag, self.shadow["LANE_TILES"]):
+        self.window_input.append((data, tag & 0xFFFF))
+        self._take_inputs()
+
+    def _blocked(self, framer, tag, queue):
+        starts = framer.previous_tag is not None and tag != framer.previous_tag
+        return starts and len(queue) >= 2
+
+    def _take_inputs(self):
+        moved = True
+        while moved:
+            moved = False
+            if self.scan_input:
+                data, tag = self.scan_input[0]
+                if not self._blocked(self.scan_framer, tag, self.scan_queue):
+                    self.scan_input.pop(0)
+                    self._frame_beat(self.scan_framer, data, tag, "st")
+                    moved = True
+            if self.window_input:
+                data, tag = self.window_input[0]
+                queue = self.warp_queue if tag & 0x8000 else self.window_queue
+                if not self._blocked(self.window_framer, tag, queue):
+                    self.window_input.pop(0)
+                    self._frame_beat(self.window_framer, data, tag, "rw")
+                    moved = True
+        for name, pending in (("st_", self.scan_input), ("rw_", self.window_input)):
+            if len(pending) > INPUT_QUEUE:
+                self._violation("%s beat taken while its buffers stay full" % name)
+
+    def _frame_beat(self, framer, data, tag, name):
+        for kind, value in framer.beat(data, tag, self.shadow["LANE_TILES"]):
             if kind == "frame":
-                if value.tag & 0x8000:
-                    self.warp_queue.append(value)
+                if not framer.scan:
+                    (self.warp_queue if value.tag & 0x8000 else self.window_queue).append(value)
                 else:
-                    self.window_queue.append(value)
+                    self.scan_queue.append(value)
             elif kind == "error":
                 self._error(value)
             elif kind == "drop":
-                self._drop("rw " + value)
+                self._drop(name + " " + value)
         self._advance()
 
     def run(self, events):
@@ -1064,7 +1082,8 @@ class Block:
 
     def counters(self):
         return {"TILE_COUNT": self.tile_count, "CLAMP_COUNT": self.clamp_count,
-                "DROP_COUNT": self.drop_count, "ROW_STATUS": self.row_status, "ERRORS": self.errors}
+                "DROP_COUNT": self.drop_count, "ROW_STATUS": self.row_status, "ERRORS": self.errors,
+                "ERRORS_UNCERTAIN": self.uncertain_errors, "IRQ": self.irq}
 
     def expected(self):
         """Outputs by clk segment. A segment with exact=False may be cut short in the RTL."""
