@@ -144,11 +144,12 @@ def parabola_surface(px, py, fx, fy, curvature=40):
     return np.rint(12000 - curvature * (ddx * ddx + ddy * ddy)).astype(np.int64)
 
 
-def test_peak_fit_parabola(cases=None):
+def test_peak_fit_parabola(cases=None, curvature=40):
     cases = cases or [(px, py, fx, fy) for px in (0, 1, 15, 16, 30, 31) for py in (0, 2, 15, 16, 31)
                       for fx, fy in ((0.0, 0.0), (0.25, -0.375), (-0.5, 0.125), (0.375, 0.5))]
     for px, py, fx, fy in cases:
-        dx, dy, quality = m.peak_fit(parabola_surface(px, py, fx, fy))
+        surface = parabola_surface(px, py, fx, fy, curvature)
+        dx, dy, quality = m.peak_fit(surface)
         ix = px if px < 16 else px - 32
         iy = py if py < 16 else py - 32
         if abs(fx) == 0.5 or abs(fy) == 0.5:
@@ -156,7 +157,7 @@ def test_peak_fit_parabola(cases=None):
             assert (dx, dy, quality) == (0, 0, 0)
             continue
         assert abs(dx - 256 * (ix + fx)) <= 1 and abs(dy - 256 * (iy + fy)) <= 1, (px, py, fx, fy, dx, dy)
-        assert quality == int(parabola_surface(px, py, fx, fy).max())
+        assert quality == int(surface.max())
 
 
 def test_peak_fit_degenerate(surface=None):
@@ -368,14 +369,14 @@ def test_block_uniform_mesh(shift=(2, -1)):
         assert abs(dx - 256 * shift[0]) <= 12 and abs(dy - 256 * shift[1]) <= 12, (dx, dy)
 
 
-def test_block_reset_and_pairing():
+def test_block_reset_and_pairing(domain="clk"):
     scene = sc.shifted_scene(1, 1)
     block = m.Block()
     block.run(sc.preamble())
     block.run([sc.register_write("LANE_TILES", 2)])
     block.run(sc.frame_events(scene, 0, 2))
     assert block.tile_count == 2
-    block.reset("clk")
+    block.reset(domain)
     assert block.tile_count == 0 and block.segment == 1
     events = sc.frame_events(scene, 1, 2)
     block.run(events)
@@ -385,12 +386,12 @@ def test_block_reset_and_pairing():
     assert block.errors == 0 and block.shadow["LANE_TILES"] == 32
 
 
-def test_block_rejects_impossible_order():
+def test_block_rejects_impossible_order(tiles=3):
     scene = sc.shifted_scene(0, 0)
     block = m.Block()
     block.run(sc.preamble())
     events = []
-    for col in range(3):
+    for col in range(tiles):
         events += sc.scan_events(scene.scan_tile(0, col), 0, col)
     try:
         block.run(events)
