@@ -63,8 +63,9 @@ the ECO changes no RTL and the base revision must already keep up with it.
      - about 6,250 cycles
      - one pipeline drain of about 60 cycles, 150 cycles (2.3%) under budget
    * - mesh fit, two units
-     - about 4,100 cycles
-     - median pass of about 1,000 cycles, then K x 32 x 3 = 3,072 at K = 32
+     - about 3,455 cycles
+     - about 350 to prepare (median and start values), K x 32 x 3 = 3,072
+       sweep cycles at K = 32, 36 to finish and commit
    * - warp, one tile
      - at most 6,000 cycles
      - 1,024 pixels, target 1,100 to 4,200 cycles
@@ -79,8 +80,8 @@ every stream valid and every ready high:
 
 The mesh fit and the warp run beside the next row's tiles and never stall the
 transform engine. The warp of row R−3 can start only after the fit of frame R
-ends, so 32 warps at their limit end about 4,100 + 32 x 6,000 = 196,100 cycles
-into the frame, 11,400 cycles inside the row budget. The streams are lightly
+ends, so 32 warps at their limit end about 3,455 + 32 x 6,000 = 195,455
+cycles into the frame, about 12,000 cycles inside the row budget. The streams are lightly
 loaded. Per tile the frame store sends 128 beats on ``st_`` and 400 on ``rw_``
 (a correlation window and a warp window), which is 6.3% of 6,400 cycles on the
 busier stream, and the comparator takes 128 beats on ``wr_`` and one on
@@ -501,6 +502,13 @@ shift stays uniform at every node, the lane's edges included. Only the 16x12
 multiply by the west value, the add of P and the rounding lie on the loop from
 one node to its east neighbour, which closes in two cycles.
 
+Each of the ``N_MESH_UNITS`` units performs one node-component update a
+cycle, and the rows and components are interleaved so that a unit always has
+an update whose west value is ready. A sweep therefore takes 3·L·2 / N cycles,
+96 at L = 32 and N = 2. With K = 32 the sweeps take 3,072 cycles, and
+preparation (quality, median, start values, weights) and the commit add about
+390, so a fit takes about 3,455 cycles in the unit testbench.
+
 Warp
 ----
 
@@ -886,8 +894,8 @@ Sizes and margins
      - 2,700 cycles
      - 207,500 − 204,800
    * - warp of a row against the row budget
-     - 11,400 cycles
-     - 207,500 − 4,100 − 32 x 6,000
+     - about 12,000 cycles
+     - 207,500 − 3,455 − 32 x 6,000
    * - period step of the ECO
      - 0.29 ns
      - 7.8125 − 7.52 ns
