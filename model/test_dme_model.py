@@ -400,6 +400,50 @@ def test_block_rejects_impossible_order(tiles=3):
     raise AssertionError("third ST tile accepted without a free buffer")
 
 
+def test_block_blank_margin(blank_columns=(0, 1), bound=64):
+    scene = sc.margin_scene(blank_columns)
+    block = run_lane(scene, range(5), 6)
+    nodes = [m.unpack_mn(word) for _, word in block.mn_beats]
+    assert len(nodes) == 12
+    raw = {(row, col): q for _, row, col, _, _, q in (e for e in block.log if e[0] == "rs")}
+    assert all(raw[(row, col)] == 0 for (row, col) in raw if col in blank_columns)
+    by_node = {(row, col): (dx, dy) for dx, dy, row, col in nodes}
+    for (row, col), (dx, dy) in by_node.items():
+        assert abs(dx - 384) <= bound and abs(dy + 128) <= bound, (row, col, dx, dy)
+        if col in blank_columns:
+            textured = by_node[(row, max(blank_columns) + 1)]
+            assert abs(dx - textured[0]) <= 8 and abs(dy - textured[1]) <= 8, (row, col, dx, dy, textured)
+
+
+def test_block_reset_mid_tile(cut=57, domain="clk"):
+    scene = sc.shifted_scene(1, -2)
+    after = sc.lane_events(scene, range(4, 11), 3, with_preamble=False)
+    block = m.Block()
+    block.run(sc.lane_events(scene, range(3), 3))
+    block.run(sc.frame_events(scene, 3, 3)[:cut])
+    block.reset(domain)
+    block.run([sc.register_write("LANE_TILES", 3)] + after)
+    fresh = m.Block().run([sc.register_write("LANE_TILES", 3)] + after)
+    assert block.expected()[-1]["mn"] == fresh.expected()[0]["mn"]
+    assert block.expected()[-1]["wr"] == fresh.expected()[0]["wr"]
+    assert block.tile_count == fresh.tile_count and block.drop_count == fresh.drop_count
+    assert len(fresh.wr_beats) > 0
+
+
+def test_block_out_of_sequence(skip=1):
+    scene = sc.shifted_scene(1, 1)
+    block = m.Block()
+    block.run(sc.preamble() + [sc.register_write("LANE_TILES", 4)])
+    for col in range(4):
+        if col != skip:
+            block.run(sc.scan_events(scene.scan_tile(0, col), 0, col))
+        block.run(sc.window_events(scene.reference_window(0, col), 0, col))
+        block.run(sc.window_events(scene.reference_window(-3, col), 1021, col, True))
+    assert block.errors & (1 << m.ERR_ST_SEQUENCE)
+    assert block.errors & (1 << m.ERR_PAIRING)
+    assert block.tile_count == 3 and block.drop_count == 1 + 4
+
+
 # RUNNER
 
 def main(selected=None):
