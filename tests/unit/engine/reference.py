@@ -163,9 +163,133 @@ def check_against_model(frames):
     return mismatches == 0
 
 
+def row_later(a, b):
+    return 1 <= ((a - b) % 1024) <= 511
+
+
+def tag_later(a, b):
+    if (a >> 5) != (b >> 5):
+        return row_later(a >> 5, b >> 5)
+    return (a & 31) > (b & 31)
+
+
+def textured_window(rng, flat=False):
+    if flat:
+        return [[128] * 40 for _ in range(40)]
+    coarse = [[rng.randrange(256) for _ in range(11)] for _ in range(11)]
+    window = []
+    for y in range(40):
+        row = []
+        for x in range(40):
+            gy, gx = y / 4.0, x / 4.0
+            y0, x0 = int(gy), int(gx)
+            fy, fx = gy - y0, gx - x0
+            value = ((1 - fx) * (1 - fy) * coarse[y0][x0] + fx * (1 - fy) * coarse[y0][x0 + 1]
+                     + (1 - fx) * fy * coarse[y0 + 1][x0] + fx * fy * coarse[y0 + 1][x0 + 1])
+            row.append(min(255, max(0, int(value) + rng.randrange(-6, 7))))
+        window.append(row)
+    return window
+
+
+def scan_from(rng, window, flat=False):
+    if flat:
+        return [[128] * 32 for _ in range(32)]
+    dx, dy = rng.randint(-3, 3), rng.randint(-3, 3)
+    return [[min(255, max(0, window[y + 4 + dy][x + 4 + dx] + rng.randrange(-3, 4)))
+             for x in range(32)] for y in range(32)]
+
+
+def tile_vectors(folder, seed):
+    """A scan stream and a window stream with two pairing mismatches, and what the engine must emit."""
+    rng = random.Random(seed)
+    tiles = [(5, c) for c in range(4)] + [(6, 0), (6, 1), (6, 2), (6, 3)]
+    windows = {}
+    scans = {}
+    for number, (row, col) in enumerate(tiles):
+        flat = number == 4
+        windows[(row, col)] = textured_window(rng, flat)
+        scans[(row, col)] = scan_from(rng, windows[(row, col)], flat)
+    # The scan stream loses tile (6, 1) and the window stream loses (5, 2), so each side drops once.
+    scan_order = [(5, 0), (5, 1), (5, 2), (5, 3), (6, 0), (6, 2), (6, 3)]
+    window_order = [(5, 0), (5, 1), (5, 3), (6, 0), (6, 1), (6, 2), (6, 3)]
+    floors_choice = [64, 5000, 0, 64, 0xFFFFFFFF, 64, 123456]
+
+    st_queue = list(scan_order)
+    rw_queue = list(window_order)
+    processed = []
+    drops = 0
+    while st_queue and rw_queue:
+        s, r = st_queue[0], rw_queue[0]
+        st_tag, rw_tag = (s[0] << 5) | s[1], (r[0] << 5) | r[1]
+        if st_tag == rw_tag:
+            processed.append(s)
+            st_queue.pop(0)
+            rw_queue.pop(0)
+        else:
+            drops += 1
+            if tag_later(st_tag, rw_tag):
+                rw_queue.pop(0)
+            else:
+                st_queue.pop(0)
+
+    lines_st, lines_rw, lines_expected = [], [], []
+    for key in scan_order:
+        pixels = scans[key]
+        lines_st.append(format((key[0] << 5) | key[1], "08x"))
+        for a in range(256):
+            y, x = a // 8, 4 * (a % 8)
+            word = sum(pixels[y][x + i] << (8 * i) for i in range(4))
+            lines_st.append(format(word, "08x"))
+    for key in window_order:
+        pixels = windows[key]
+        lines_rw.append(format((key[0] << 5) | key[1], "016x"))
+        for a in range(200):
+            y, x = a // 5, 8 * (a % 5)
+            word = sum(pixels[y][x + i] << (8 * i) for i in range(8))
+            lines_rw.append(format(word, "016x"))
+        for _ in range(56):
+            lines_rw.append("0" * 16)
+    rows_started = []
+    previous = None
+    model = None
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    try:
+        import dme_model as model
+    except ImportError:
+        print("reference model not found, comparison skipped")
+    model_differs = 0
+    for number, key in enumerate(processed):
+        floor = floors_choice[number % len(floors_choice)] & 0xFFFFFFFF
+        surface = tile_surface(scans[key], windows[key], floor)
+        if model is not None:
+            check = model.tile_transform(scans[key], windows[key], floor).surface[0]
+            if [[int(v) for v in row] for row in check] != surface:
+                model_differs += 1
+        lines_expected.append(format(floor, "08x"))
+        lines_expected.append(format((key[0] << 5) | key[1], "08x"))
+        for x in range(32):
+            for q in range(32):
+                lines_expected.append(format(surface[bitrev5(q)][x] & 0xFFFF, "08x"))
+        if key[0] != previous:
+            rows_started.append(key[0])
+        previous = key[0]
+    for name, lines in (("scan_tiles.hex", lines_st), ("windows.hex", lines_rw), ("expected_surfaces.hex", lines_expected)):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "row_starts.hex"), "w") as handle:
+        handle.write("\n".join(format(r, "03x") for r in rows_started) + "\n")
+    if model is not None:
+        print(f"reference against model: {len(processed) - model_differs} surfaces equal, {model_differs} differ")
+    print(f"tile vectors: {len(scan_order)} scans {len(window_order)} windows {len(processed)} tiles "
+          f"{drops} drops {len(rows_started)} rows")
+    return model_differs == 0
+
+
 if __name__ == "__main__":
     folder = sys.argv[2] if len(sys.argv) > 2 else "."
     if sys.argv[1] == "fft":
         frames, cycles, outputs = fft_vectors(folder, int(sys.argv[3]) if len(sys.argv) > 3 else 1, 40)
         print(f"fft vectors: {cycles} cycles, {outputs} outputs")
         sys.exit(0 if check_against_model(frames) else 1)
+    if sys.argv[1] == "tile":
+        sys.exit(0 if tile_vectors(folder, int(sys.argv[3]) if len(sys.argv) > 3 else 1) else 1)
