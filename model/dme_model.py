@@ -23,7 +23,7 @@ DEFAULTS = {
 }
 
 
-# SMALL HELPERS
+# ARITHMETIC
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
