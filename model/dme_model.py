@@ -515,8 +515,9 @@ def warp_tile(window, mesh, col, lane_tiles=32):
     out = [[0] * TILE for _ in range(TILE)]
     clamps = 0
     for y in range(TILE):
+        # Tile rows lie 64 lines apart, so the weight in y is in 1/64.
         if y < 16:
-            row_a, row_b, fy = 0, 1, y + 16
+            row_a, row_b, fy = 0, 1, y + 48
         else:
             row_a, row_b, fy = 1, 2, y - 16
         for x in range(TILE):
@@ -527,10 +528,10 @@ def warp_tile(window, mesh, col, lane_tiles=32):
             shift = []
             clamped = False
             for component in range(2):
-                d = ((32 - fx) * (32 - fy) * mesh[row_a][col_a][component]
-                     + fx * (32 - fy) * mesh[row_a][col_b][component]
+                d = ((32 - fx) * (64 - fy) * mesh[row_a][col_a][component]
+                     + fx * (64 - fy) * mesh[row_a][col_b][component]
                      + (32 - fx) * fy * mesh[row_b][col_a][component]
-                     + fx * fy * mesh[row_b][col_b][component] + 512) >> 10
+                     + fx * fy * mesh[row_b][col_b][component] + 1024) >> 11
                 e = -d
                 if e < -1024 or e > 1023:
                     clamped = True
