@@ -576,6 +576,9 @@ module dme_engine (
   assign column_entry = {out_count[3:0], out_count[9:6], out_count[5], out_sample};
 
   // REFERENCE COLUMNS DRAINED
+  // The inverse row pass reads S0 and S2 for its first 32 cycles and S1 and S3 only after that.
+  // It therefore starts once the last S2 sample of the reference column pass has left its queue.
+  // The last 16 samples, all for S3, are written within 17 cycles, well before S3 is first read.
   logic columns_output;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -583,12 +586,12 @@ module dme_engine (
       columns_output <= 1'b0;
     end else if (state != STATE_DRAIN) begin
       columns_output <= 1'b0;
-    end else if (out_last && fft_out_pass == PASS_REF_COLUMNS) begin
+    end else if (fft_out_valid && fft_out_pass == PASS_REF_COLUMNS && out_count == 10'd1007) begin
       columns_output <= 1'b1;
     end
   end
 
-  assign columns_written = columns_output & queue_empty[2] & queue_empty[3];
+  assign columns_written = columns_output & queue_empty[2];
   assign rows_written = out_last && fft_out_pass == PASS_INVERSE_ROWS;
 
   // SPECTRUM BANKS
@@ -641,6 +644,11 @@ module dme_engine (
 
     assert property (@(posedge gclk) disable iff (!rst_n) !(bank_read[b] && bank_direct[b]))
       else $error("word write to spectrum bank %0d while it is read", b);
+
+    // A column result still queued when the inverse row pass reads its bank would be read stale
+    assert property (@(posedge gclk) disable iff (!rst_n)
+                     !(bank_read[b] && read_info[1].pass == PASS_INVERSE_ROWS && !queue_empty[b]))
+      else $error("inverse row read of spectrum bank %0d ahead of a queued column write", b);
   end
 
   dme_sram_256x64 u_s0 (
