@@ -175,13 +175,16 @@ module tb_loader;
   endtask
 
   // DRIVERS
-  // Valid stays up until the beat is taken; a gap may only open after a transfer.
-  always @(negedge clk) begin
+  // Handshakes are read at the rising edge, before the design's registers update; the next beat follows at once.
+  always @(posedge clk) begin
     if (st_valid && st_ready) begin
+      if (rst_sync_n) begin
+        model_beat(0, st_tag);
+      end
       void'(st_plan_tag.pop_front());
       void'(st_plan_beat.pop_front());
     end
-    if (!(st_valid && !st_ready)) begin
+    if (!st_valid || st_ready) begin
       if (st_plan_tag.size() > 0 && (valid_gap == 0 || $urandom_range(valid_gap) == 0)) begin
         st_valid <= 1'b1;
         st_tag <= st_plan_tag[0];
@@ -192,12 +195,15 @@ module tb_loader;
     end
   end
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (rw_valid && rw_ready) begin
+      if (rst_sync_n) begin
+        model_beat(1, rw_tag);
+      end
       void'(rw_plan_tag.pop_front());
       void'(rw_plan_beat.pop_front());
     end
-    if (!(rw_valid && !rw_ready)) begin
+    if (!rw_valid || rw_ready) begin
       if (rw_plan_tag.size() > 0 && (valid_gap == 0 || $urandom_range(valid_gap) == 0)) begin
         rw_valid <= 1'b1;
         rw_tag <= rw_plan_tag[0];
@@ -288,6 +294,7 @@ module tb_loader;
   int rw_stalls = 0;
   int ready_in_reset = 0;
 
+  // Pushes to the consumers are cleared here and set by the model at the rising edge.
   always @(negedge clk) begin
     cycles++;
     push_st <= 1'b0;
@@ -298,13 +305,6 @@ module tb_loader;
       model[1] = '{default: 0};
       if (st_ready || rw_ready) begin
         ready_in_reset++;
-      end
-    end else begin
-      if (st_valid && st_ready) begin
-        model_beat(0, st_tag);
-      end
-      if (rw_valid && rw_ready) begin
-        model_beat(1, rw_tag);
       end
     end
     st_stalls += int'(st_valid && !st_ready);
