@@ -309,9 +309,17 @@ module dme_engine (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       st_rd_en <= 1'b0;
+      st_rd_buf <= 1'b0;
+      st_rd_addr <= 8'd0;
       rw_rd_en <= 1'b0;
+      rw_rd_buf <= 1'b0;
+      rw_rd_addr <= 8'd0;
       bank_read <= 4'd0;
     end else begin
+      st_rd_buf <= st_buf;
+      st_rd_addr <= count[9:2];
+      rw_rd_buf <= rw_buf;
+      rw_rd_addr <= window_word;
       st_rd_en <= reading && pass == PASS_SCAN_ROWS && low[1:0] == 2'd0;
       rw_rd_en <= reading && pass == PASS_REF_ROWS && window_read;
       bank_read <= 4'd0;
@@ -325,10 +333,6 @@ module dme_engine (
   end
 
   always_ff @(posedge gclk) begin
-    st_rd_buf <= st_buf;
-    st_rd_addr <= count[9:2];
-    rw_rd_buf <= rw_buf;
-    rw_rd_addr <= window_word;
     bank_read_addr <= read_addr;
   end
 
