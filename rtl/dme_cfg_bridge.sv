@@ -26,7 +26,7 @@ module dme_cfg_bridge (
   // EVENTS AND STATUS FROM THE UNITS
   input  logic [5:0]  err_event,
   input  logic        tile_done,
-  input  logic [3:0]  clamp_add,
+  input  logic        clamp_inc,
   input  logic [3:0]  drop_inc,      // one bit a source
   input  logic        fit_busy,
   input  logic        engine_busy,
@@ -146,13 +146,11 @@ module dme_cfg_bridge (
   logic [31:0] tile_base;
   logic [31:0] clamp_base;
   logic [31:0] drop_base;
-  logic [32:0] clamp_sum;
   logic [2:0]  drop_add;
 
   assign tile_base = clear ? 32'd0 : clk_xing_tile_count;
   assign clamp_base = clear ? 32'd0 : clk_xing_clamp_count;
   assign drop_base = clear ? 32'd0 : clk_xing_drop_count;
-  assign clamp_sum = {1'b0, clamp_base} + {29'd0, clamp_add};
   assign drop_add = {2'd0, drop_inc[0]} + {2'd0, drop_inc[1]} + {2'd0, drop_inc[2]} + {2'd0, drop_inc[3]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +164,7 @@ module dme_cfg_bridge (
       clk_xing_drop_count <= 32'd0;
     end else begin
       clk_xing_tile_count <= tile_base + {31'd0, tile_done};
-      clk_xing_clamp_count <= clamp_sum[32] ? 32'hFFFF_FFFF : clamp_sum[31:0];
+      clk_xing_clamp_count <= clamp_base + {31'd0, clamp_inc & ~(&clamp_base)};
       clk_xing_drop_count <= drop_base + {29'd0, drop_add};
     end
   end

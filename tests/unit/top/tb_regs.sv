@@ -95,7 +95,7 @@ module tb_regs;
   logic [31:0] cfg_mag_floor;
   logic [5:0]  err_event = '0;
   logic        tile_done = 1'b0;
-  logic [3:0]  clamp_add = '0;
+  logic        clamp_inc = 1'b0;
   logic [3:0]  drop_inc = '0;
   logic        fit_busy = 1'b0;
   logic        engine_busy = 1'b0;
@@ -168,7 +168,7 @@ module tb_regs;
     .cfg_mag_floor(cfg_mag_floor),
     .err_event(err_event),
     .tile_done(tile_done),
-    .clamp_add(clamp_add),
+    .clamp_inc(clamp_inc),
     .drop_inc(drop_inc),
     .fit_busy(fit_busy),
     .engine_busy(engine_busy),
@@ -473,14 +473,14 @@ module tb_regs;
     $display("STEP counters, and CTRL.CLEAR_COUNTERS at %0t", $realtime);
     pulse_tiles(7);
     @(negedge clk);
-    clamp_add <= 4'd9;
+    clamp_inc <= 1'b1;
     drop_inc <= 4'b1011;
     @(negedge clk);
-    clamp_add <= 4'd15;
     drop_inc <= 4'b0100;
     @(negedge clk);
-    clamp_add <= 4'd0;
     drop_inc <= 4'b0000;
+    repeat (22) @(negedge clk);
+    clamp_inc <= 1'b0;
     clk_wait(4);
     check_read(TILE_COUNT, 32'd7, "TILE_COUNT");
     check_read(CLAMP_COUNT, 32'd24, "CLAMP_COUNT");
@@ -497,12 +497,10 @@ module tb_regs;
     // CLAMP_COUNT saturates
     $display("STEP CLAMP_COUNT saturates at %0t", $realtime);
     @(negedge clk);
-    u_bridge.clk_xing_clamp_count = 32'hFFFF_FFF5;
-    clamp_add <= 4'd15;
-    @(negedge clk);
-    clamp_add <= 4'd15;
-    @(negedge clk);
-    clamp_add <= 4'd0;
+    u_bridge.clk_xing_clamp_count = 32'hFFFF_FFFA;
+    clamp_inc <= 1'b1;
+    repeat (9) @(negedge clk);
+    clamp_inc <= 1'b0;
     clk_wait(4);
     check_read(CLAMP_COUNT, 32'hFFFF_FFFF, "CLAMP_COUNT saturated");
     axi_write(CTRL, 32'd1);
