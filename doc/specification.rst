@@ -59,13 +59,13 @@ the ECO changes no RTL and the base revision must already keep up with it.
    * - tile schedule, six passes
      - 6,144 cycles
      - 6 x 1,024 samples, one a cycle
-   * - tile schedule with the drain
-     - about 6,250 cycles
-     - one pipeline drain of about 60 cycles, 150 cycles (2.3%) under budget
+   * - tile schedule with the drains
+     - 6,244 cycles
+     - drains of 36 and 64 cycles, measured, 156 cycles (2.4%) under budget
    * - mesh fit, two units
-     - about 3,455 cycles
-     - about 350 to prepare (median and start values), K x 32 x 3 = 3,072
-       sweep cycles at K = 32, 36 to finish and commit
+     - 3,456 cycles
+     - about 340 to prepare (median and start values), 96 x K = 3,072 sweep
+       cycles at K = 32, 36 to finish and commit, measured
    * - warp, one tile
      - at most 6,000 cycles
      - 1,024 pixels, target 1,100 to 4,200 cycles
@@ -73,14 +73,17 @@ the ECO changes no RTL and the base revision must already keep up with it.
 The two throughput figures are measured by the testbench in steady state with
 every stream valid and every ready high:
 
-- ``tile_cycles`` is the longest interval between the raw shifts of
-  consecutive tiles, at most 6,400.
-- ``row_cycles`` is the interval between the last raw shifts of consecutive
-  32-tile rows, at most 207,500.
+- ``tile_cycles`` is the longest interval between the acceptances of
+  consecutive scan tiles (the handshake of a tile's last beat), at most 6,400.
+  The scan double buffer takes a new tile only when the engine releases one,
+  so in steady state this is the engine's tile period.
+- ``row_cycles`` is the longest interval between the acceptances of the last
+  tiles of consecutive 32-tile rows, the port-level image of consecutive rows'
+  last raw shifts, at most 207,500.
 
 The mesh fit and the warp run beside the next row's tiles and never stall the
 transform engine. The warp of row R−3 can start only after the fit of frame R
-ends, so 32 warps at their limit end about 3,455 + 32 x 6,000 = 195,455
+ends, so 32 warps at their limit end about 3,456 + 32 x 6,000 = 195,456
 cycles into the frame, about 12,000 cycles inside the row budget. The streams are lightly
 loaded. Per tile the frame store sends 128 beats on ``st_`` and 400 on ``rw_``
 (a correlation window and a warp window), which is 6.3% of 6,400 cycles on the
@@ -288,28 +291,204 @@ in registers and set most of the logic area.
 Tile schedule
 -------------
 
-One transform engine does six passes of 1,024 samples a tile, in this order:
+One transform engine does six passes of 1,024 samples a tile. The sequencer
+issues one sample a cycle, passes 1 to 4 follow each other with no gap, and
+the next tile's scan rows follow the inverse columns with no gap. Two drains
+remain, 36 cycles before the inverse rows and 50 + L\ :sub:`N` cycles before
+the inverse columns, where L\ :sub:`N` is the normalizer latency (14). A tile
+therefore takes 6,230 + L\ :sub:`N` = 6,244 cycles in steady state, as
+measured in the engine's unit testbench. A pairing drop between two tiles
+adds 2 cycles.
 
-#. scan rows (ST to S0 and S1)
-#. reference rows (RW centre to S2 and S3)
-#. scan columns (S0 and S1 in place)
-#. reference columns (S2 and S3 in place)
-#. inverse rows, fed from S0 to S3 through the normalizer, back to S0 and S1
-#. inverse columns, from S0 and S1 into the peak fitter
+Cycle 0 is the first sequencer cycle of the scan-row pass. The start decision
+(pairing, MAG_FLOOR sampled, row start computed) is taken in cycle −1, and
+``row_start`` is high in cycle 0. Read requests are the cycles in which a
+request is presented to a wrapper or a loader read port.
 
-Interleaving scan and reference hides the drain between a row pass and the
-column pass that reads its results. The next tile's scan rows start in the
-banks freed by the inverse row pass. One pipeline drain of about 60 cycles
-remains, before the inverse rows, so a tile takes about 6,250 cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 27 13 13 20
 
-Row passes read and write whole words (two samples) and keep each bank busy
-about half the time. A column pass reads one sample of each word and writes
-single samples in bit-reversed order, so its two banks are busy every cycle.
-Reads have priority, and an 8-entry write queue for each bank absorbs the
-writes (every 32 cycles a bank gets 16 reads and 16 writes). The cross-power
-pass reads a scan bank and a reference bank in the same cycle, which is the
-128-bit read bus from the spectrum banks into the engine. The testbench
-asserts that no write queue overflows.
+   * - pass
+     - sequencer
+     - read requests
+     - FFT input
+     - FFT output
+     - writes
+   * - scan rows
+     - 0 to 1,023
+     - ST word k at 1 + 4k
+     - 6 to 1,029
+     - 50 to 1,073
+     - words at 52 + 2i, S0 52 to 562, S1 564 to 1,074
+   * - reference rows
+     - 1,024 to 2,047
+     - RW at 1,025 + 32y + {0, 4, 12, 20, 28}
+     - 1,030 to 2,053
+     - 1,074 to 2,097
+     - words, S2 1,076 to 1,586, S3 1,588 to 2,098
+   * - scan columns
+     - 2,048 to 3,071
+     - 2,049 + 32P + y, S0 for y < 16, S1 above
+     - 2,054 to 3,077
+     - 2,098 to 3,121
+     - samples through the S0 and S1 queues, nominal 2,099 + 32P + Q
+   * - reference columns
+     - 3,072 to 4,095
+     - 3,073 + 32P + y on S2 and S3
+     - 3,078 to 4,101
+     - 3,122 to 4,145
+     - samples through the S2 and S3 queues, nominal 3,123 + 32P + Q
+   * - drain
+     - 4,096 to 4,131
+     - none
+     -
+     -
+     - last S2 write 4,130, last S3 write 4,146
+   * - inverse rows
+     - 4,132 to 5,155
+     - 4,133 + 32ky + kx on S0 and S2 (ky even) or S1 and S3 (ky odd)
+     - 4,152 to 5,175, from the normalizer
+     - 4,196 to 5,219
+     - words at 4,198 + 2k into the write slots
+   * - inverse columns
+     - 5,220 to 6,243
+     - 5,221 + 32x + ky
+     - 5,226 to 6,249
+     - 5,270 to 6,293
+     - none, ``pf_valid`` 5,271 to 6,294
+
+The latencies behind the table are one cycle from sequencer to request, three
+from request to ``rdata`` (the wrappers and the loader's read ports), two
+more to the FFT input, and 44 through the FFT. A column pass writes a sample
+50 cycles after its read request. With another normalizer latency every cycle
+from the inverse-row FFT input on moves by L\ :sub:`N` − 14. The inverse
+column pass starts in the cycle after the last inverse-row FFT output.
+
+The engine releases its scan buffer in cycle 1,021 and its correlation-window
+buffer in cycle 2,045, the cycles of their last read requests. The stream of
+a tile's surface into the peak fitter ends in cycle 6,294, 50 cycles into the
+next tile.
+
+Spectrum banks
+--------------
+
+A spectrum word holds two samples {re[15:0], im[15:0]}, the even one in bits
+31:0 (mask bit 0) and the odd one in bits 63:32. The scan spectrum lives in S0
+(rows 0 to 15) and S1 (rows 16 to 31), the reference spectrum in S2 and S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 22 18
+
+   * - after the pass
+     - bank
+     - address
+     - half
+   * - row pass, row y, output position P (kx = bitrev5(P))
+     - by y[4]
+     - {y[3:0], P[4:1]}
+     - P[0]
+   * - column pass, column P, output position Q (ky = bitrev5(Q)), in place
+     - by Q[4]
+     - {Q[3:0], P[4:1]}
+     - P[0]
+
+Row passes write whole words (mask 11). Column passes write single samples
+(mask 01 or 10) in place. The in-place write of column P never touches the
+half that column P+1 still has to read, so queued writes need no ordering
+against the reads of their own pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - pass
+     - S0
+     - S1
+     - S2
+     - S3
+   * - scan rows
+     - writes, every other cycle
+     - writes
+     - idle
+     - idle
+   * - reference rows
+     - idle
+     - idle
+     - writes
+     - writes
+   * - scan columns
+     - reads 16 cycles of 32, queued writes in the other 16
+     - reads in the other 16, queued writes
+     - last reference-row writes until 2,098
+     - same as S2
+   * - reference columns
+     - last scan-column writes until about 3,140
+     - same as S0
+     - reads and queued writes
+     - same as S2
+   * - inverse rows
+     - reads 32 cycles of 64 (ky even) with S2, word writes when idle
+     - reads with S3 (ky odd)
+     - reads with S0
+     - reads with S1
+   * - inverse columns
+     - reads, at most every other cycle
+     - same
+     - same
+     - same
+
+A bank takes at most one request a cycle. A read wins, else a direct word
+write, else the head of the bank's write queue. The cross-power pass reads a
+scan bank and a reference bank in the same cycle, which is the 128-bit read
+bus into the engine.
+
+Column-pass write queues
+------------------------
+
+Each bank has an 8-entry queue of single-sample writes ({address, half,
+sample}, 41 bits). In a column pass a bank is read for 16 cycles of every 32.
+The nominal write of output Q of column P to the low bank falls 50 cycles
+after the column's first read request, which meets the read burst of column
+P+2 for Q = 14 and 15. Those two writes wait 16 cycles and retire in the first
+two idle cycles after the burst, and the high bank does the same for Q = 30
+and 31. The peak occupancy is therefore 2 entries on every bank, as measured.
+Each queue asserts that it never takes a write while holding 8 entries and
+is never popped while empty.
+
+The inverse row pass starts once the last S2 sample of the reference column
+pass has left the S2 queue. Its first 32 cycles read only S0 and S2, and the
+last 16 column samples, which all go to S3, are written by cycle 4,146, before
+S3 is first read in cycle 4,165. An assertion checks that the inverse row
+pass never reads a bank while its queue holds a write.
+
+Inverse-row write slots
+-----------------------
+
+During the inverse row pass one bank pair is read for 32 cycles, then the
+other. The results are written as whole words, two consecutive FFT outputs
+every other cycle, into the pair that is idle, with no queue:
+
+- With τ the request cycle counted from the first inverse-row read request,
+  a write in cycle τ goes to slot s = floor(τ / 32) − 1, the row slot read in
+  the previous 32-cycle block.
+- Slot s < 32 is the scan bank of storage row bitrev5(s) (S0 for even s, S1
+  for odd s). Slot s ≥ 32 is the reference bank (S2 or S3 by s[0]) of storage
+  row bitrev5(s − 32). Every one of them has already been read.
+- The address is {row[3:0], (τ mod 32) >> 1}, and each block has exactly 16
+  writes.
+- The first write is at τ = 65 (slot 1, position 0) and the last at
+  τ = 1,087 (slot 32, S2 row 0). The engine records the first write's slot
+  (base) and position (pos0) and asserts that 32 ≤ τ < 1,056 for it, so any
+  normalizer latency from 0 to about 1,000 works.
+
+The inverse column pass reads the word of (row ky, output position p) at
+slot = base + ky + carry and position pos = pos0 + p[4:1], where carry is
+the carry of that 5-bit sum. The bank is {slot[5], slot[0]}, the address
+{bitrev5(slot[4:0])[3:0], pos} and the half p[0]. Column x of the surface
+reads p = bitrev5(x), so within a column the bank pair alternates every
+cycle.
 
 Numerics
 ========
@@ -441,23 +620,36 @@ correlation-window buffer, the oldest of each pair, whose (row, col) tags
 match. When they differ, the buffer that holds the older tile is released
 unused and counted as a pairing drop. Tags are ordered by row first, with the
 row distance taken modulo 1,024 as a signed 10-bit value (a is later than b
-when (a − b) mod 1,024 lies in 1 to 511), then by column. The port-level
+when (a − b) mod 1,024 lies in 1 to 511), then by column. A distance of
+exactly 512 counts as earlier, so the scan tile is released. The port-level
 rule, with its error bit, is in *Copper-DME interface*, section *Tile pairing
 and drops*.
 
 RS keeps a 32-bit written mask for each of its eight row slots. An entry whose
 bit is 0 reads as (0, 0, quality 0), so a skipped tile enters the fit as a
 rejected node. The first raw shift of a new row clears the slot's mask and
-complete bit and sets its row number. A row becomes complete when the engine
-starts a tile of a later row.
+complete bit and sets its row number. A row becomes complete once the engine
+has started a tile of a later row and the peak fitter has written the last raw
+shift of the row, so a row of a single tile (L = 1) completes too.
 
 Mesh fit
 --------
 
-A fit is triggered at the start of frame R, when the engine reports a row
-start for row R and the peak fitter has written the last raw shift of the
-previous row. It is deferred while the ``mn_`` reader is five or more
-committed rows behind. The window rows are r = 0 (row R−3, oldest),
+A fit is triggered at the start of frame R. The engine's row start for row R
+makes the fit pending, in the same cycle in which the latest row-start row
+changes, and the fit starts in the first cycle in which the fitter is idle and
+the peak fitter has written the last raw shift of the previous row. A second
+row start before the fit starts replaces R, and the older fit never runs. The
+configuration is sampled in the start cycle.
+
+The fit is deferred while five committed rows wait for ``mn_`` (a row waits
+from its commit until its last beat transfers). It is also deferred while
+rows wait and the oldest waiting row Q is not one to four rows before the
+commit row R−2, which keeps a waiting FM slot from being overwritten after
+skipped fits. With consecutive commits the two rules are the same as five
+rows behind.
+
+The window rows are r = 0 (row R−3, oldest),
 1 (R−2) and 2 (R−1), and the columns c = 0 to L−1 with L = LANE_TILES. The
 fit runs only if all three RS slots hold those rows and are complete.
 Otherwise it is skipped, commits nothing, and still counts as an ended fit for
@@ -475,8 +667,9 @@ the warp.
    row (smallest ``|c' - c|``, the west one on a tie). In a row without an accepted
    node every node starts at the final value of the same column in the
    previous fit's row r+1 (for r = 0 and 1) or row 2 (for r = 2), provided the
-   previous fit ran and its window was exactly one row earlier. Otherwise the
-   start value is 0.
+   previous fit ran and was for frame R−1. Otherwise the start value is 0.
+   Columns at or beyond L keep their values from older fits (0 after a
+   reset).
 #. Weights: λn = LAMBDA for an accepted node, else 0. nn is the number of
    existing 4-neighbours within rows 0 to 2 and columns 0 to L−1 (2, 3 or 4,
    and 1 or 2 when L = 1).
@@ -497,17 +690,65 @@ the warp.
    31:16, and the slot is then marked valid with its row number. The final
    three-row state is kept for step 5 of the next fit.
 
-Because the weights of the existing neighbours add up to 1 − λ, a uniform
-shift stays uniform at every node, the lane's edges included. Only the 16x12
+The weights of the existing neighbours add up to 1 − λ. In Q12 the sum
+w·nn + λ is exactly 4096 at the default λ and within 1 of it otherwise, so a
+uniform shift below 8 pixels (2,048) stays exactly uniform at every node, the
+lane's edges included. A larger uniform shift with another λ drifts by a few
+LSB over the sweeps (λ = 2048 and d = 4000 give 4001 after 32 sweeps), which
+the warp's clamp at 4 pixels makes harmless. Only the 16x12
 multiply by the west value, the add of P and the rounding lie on the loop from
 one node to its east neighbour, which closes in two cycles.
 
-Each of the ``N_MESH_UNITS`` units performs one node-component update a
-cycle, and the rows and components are interleaved so that a unit always has
-an update whose west value is ready. A sweep therefore takes 3·L·2 / N cycles,
-96 at L = 32 and N = 2. With K = 32 the sweeps take 3,072 cycles, and
-preparation (quality, median, start values, weights) and the commit add about
-390, so a fit takes about 3,455 cycles in the unit testbench.
+The fit has three phases:
+
+- Prepare. A first pass reads the three rows column by column and forms the
+  six lower medians of a column in one rank-select unit, about 7 cycles a
+  column. A second pass reads the nearest accepted raw shift for each node and
+  loads the start values, 3 cycles a column. Together this takes about 340
+  cycles at L = 32, plus one for each RS write that meets a fit read.
+- Sweep. The six lines (three rows, two components) are spread over the
+  ``N_MESH_UNITS`` units, each holding its lines' 32 mesh values and
+  {accepted, d} in register rings. The rings rotate one column every STEP
+  cycles, and a sweep takes 32 steps whatever L is.
+- Finish. One more revolution writes row 1 to FM, one column a rotation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 16 24
+
+   * - ``N_MESH_UNITS``
+     - STEP
+     - sweep cycles
+     - finish
+     - fit at L = 32, K = 32
+   * - 1
+     - 6
+     - 192·K
+     - 37
+     - 6,529
+   * - 2
+     - 3
+     - 96·K
+     - 36
+     - 3,456
+   * - 3
+     - 2
+     - 64·K
+     - 35
+     - 2,431
+   * - 4
+     - 3
+     - 96·ceil(K/2)
+     - 44
+     - 1,928
+
+The fit cycles are measured in the fitter's unit testbench from the cycle
+after the fit start to the fall of ``fit_busy``, and vary by a few cycles with
+RS collisions. K = 0 gives about 376. With four units two sweeps are in
+flight, the second trailing by four columns. The FM slot of the commit row is
+marked invalid at the end of Prepare and valid, with its row number, in the
+last Finish rotation, together with ROW_STATUS and the ``mn_`` reader's
+queue.
 
 Warp
 ----
@@ -521,12 +762,12 @@ counts a drop. The mesh node of tile (r, c) sits at tile-local pixel
 
 ::
 
-    y < 16:  rA, rB, fy = R'-1, R',   y + 16      y >= 16:  rA, rB, fy = R', R'+1, y - 16
+    y < 16:  rA, rB, fy = R'-1, R',   y + 48      y >= 16:  rA, rB, fy = R', R'+1, y - 16
     x < 16:  cA, cB, fx = c-1,  c,    x + 16      x >= 16:  cA, cB, fx = c,  c+1,  x - 16
     (a column outside 0..L-1 is replaced by c)
 
-    D = ((32-fx)(32-fy) M[rA][cA] + fx(32-fy) M[rA][cB]
-         + (32-fx) fy M[rB][cA] + fx fy M[rB][cB] + 512) >>> 10      per component
+    D = ((32-fx)(64-fy) M[rA][cA] + fx(64-fy) M[rA][cB]
+         + (32-fx) fy M[rB][cA] + fx fy M[rB][cB] + 1024) >>> 11     per component
 
     E  = clamp(-D, -1024, 1023)                  counted in CLAMP_COUNT if either clamps
     wy = (y + 4)*256 + Ey                        wx = (x + 4)*256 + Ex
@@ -535,7 +776,10 @@ counts a drop. The mesh node of tile (r, c) sits at tile-local pixel
     out = ((256-ax)(256-ay) p[y0][x0] + ax(256-ay) p[y0][x0+1]
            + (256-ax) ay p[y0+1][x0] + ax ay p[y0+1][x0+1] + 32768) >> 16
 
-M is the committed FM value and p the 40x40 warp window. The clamp to
+M is the committed FM value and p the 40x40 warp window. Mesh columns are 32
+pixels apart, so fx counts in 1/32. Mesh rows are 64 camera lines apart
+(tile rows start every 64 lines), so fy counts in 1/64 and a tile's 32 lines
+cover half the distance between two mesh rows. The clamp to
 −1,024..1,023 keeps every sample inside the window, because the centre is 4
 pixels from each edge. The warp takes at most 6,000 cycles a tile and releases
 its WW buffer after the last read.
@@ -888,14 +1132,14 @@ Sizes and margins
      - value
      - derivation
    * - tile schedule against the tile budget
-     - about 150 cycles
-     - 6,400 − 6,250
+     - 156 cycles
+     - 6,400 − 6,244
    * - 32 tiles against the row budget
      - 2,700 cycles
      - 207,500 − 204,800
    * - warp of a row against the row budget
      - about 12,000 cycles
-     - 207,500 − 3,455 − 32 x 6,000
+     - 207,500 − 3,456 − 32 x 6,000
    * - period step of the ECO
      - 0.29 ns
      - 7.8125 − 7.52 ns
