@@ -307,7 +307,9 @@ During frame R the fit commits mesh row R−2 and the warp sends row R−3, so
 ``mn_`` leads ``wr_`` by one row. The two ports are independent. Back-pressure
 on either never holds the other, and the block goes on taking West beats until
 its buffers fill. The mesh fitter waits only while the ``mn_`` side is five or
-more committed rows behind (the FM ring holds eight).
+more committed rows behind (the FM ring holds eight). With ``mn_ready`` high
+and the warp quiet, ``mn_`` sends a beat about every 5 cycles, 160 cycles for
+a row of 32.
 
 Stream framing
 ==============
@@ -355,7 +357,8 @@ they differ, the buffer that holds the older tile is released unused, the
 pairing error bit is set and one drop is counted. Tags are compared by row
 first, with the row distance taken modulo 1,024 as a signed 10-bit value (row
 a is later than row b when (a − b) mod 1,024 lies in 1 to 511), then by
-column. A tile that was dropped on either stream therefore costs only itself.
+column. At a distance of exactly 512 the scan tile counts as the older one.
+The next pairing decision follows two cycles after a release. A tile that was dropped on either stream therefore costs only itself.
 Its raw shift is missing from RS and enters the mesh fit as a rejected node.
 
 The warp decides on a warp window W(R', c) once the engine has started a tile
@@ -512,6 +515,11 @@ write, with an OKAY response. Every response is OKAY. Fields not listed read
      - 0
      - [9:0] last committed mesh row, bit 16 valid
 
+LANE_TILES should be changed only after a ``clk`` reset and before the first
+tile that follows it. Mesh columns at or beyond the
+old lane width are never written by a fit, so a wider lane would read FM
+words that no fit wrote.
+
 ``irq`` is registered and follows OR(ERRORS & IRQ_ENABLE) one ``cfg_clk``
 cycle later. It stays high until every enabled bit is cleared or disabled.
 
@@ -595,21 +603,26 @@ outcome are fixed as follows. None of them loses data.
        window counts as taken until its last write has passed the extra
        register stage in front of WW.
    * - engine reads and writes on one spectrum bank
-     - the read
-     - The write waits in the bank's 8-entry queue and goes in the next cycle
-       without a read. The schedule never lets a queue overflow (the
-       testbench asserts it), and a pass reads a bank only after the writes
-       of the pass before it have drained.
+     - the read, then a direct word write, then the queue head
+     - A bank takes one request a cycle. A queued sample write waits for a
+       cycle without a read. The schedule keeps at most 2 of the 8 entries
+       busy, each queue asserts that it never overflows, and the inverse row
+       pass never reads a bank whose queue holds a write (asserted). Column
+       writes go to the half that the pass no longer reads, so no read sees a
+       stale sample.
    * - peak fitter and mesh fitter on RS
      - the peak fitter's write
-     - The fitter's read waits one cycle. The write goes to the slot of the
+     - The fitter's read keeps its request and waits one cycle, which
+       lengthens the fit by that cycle. The write goes to the slot of the
        row being measured, while a fit reads the three rows before it, so no
        address is shared.
    * - mesh-fitter commit, warp and mesh-node reader on FM
      - commit, then warp, then the reader
-     - A waiting read keeps its request and is granted later. The warp
-       starts only when no fit is pending or running, so it never reads a
-       row being committed. The reader reads only committed rows, and the
+     - A waiting read keeps its request and is granted later, at most 32
+       cycles on. The warp starts only when no fit is pending or running, so
+       it never reads a row being committed. The last commit write still wins
+       over a read issued in the cycle after ``fit_busy`` falls, and every
+       later read sees the committed row. The reader reads only committed rows, and the
        five-row rule keeps a commit from overwriting a row the reader has
        not sent.
    * - AXI read and write of one register at the same edge
