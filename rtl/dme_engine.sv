@@ -443,7 +443,8 @@ module dme_engine (
 
   // FFT
   // The inverse row pass enters from the normaliser, every other pass from the sample register.
-  // Drains before and after the inverse row pass keep the two sources apart.
+  // Drains before and after the inverse row pass keep the two sources apart. The input register
+  // keeps the source select out of the first butterfly's loop.
   logic        fft_in_valid;
   logic [2:0]  fft_in_pass;
   logic [31:0] fft_in_sample;
@@ -452,9 +453,18 @@ module dme_engine (
   logic [15:0] fft_out_re;
   logic [15:0] fft_out_im;
 
-  assign fft_in_valid = unit_valid | (sample_valid & (sample_pass != PASS_INVERSE_ROWS));
-  assign fft_in_pass = unit_valid ? PASS_INVERSE_ROWS : sample_pass;
-  assign fft_in_sample = unit_valid ? unit : sample;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_in_valid <= 1'b0;
+    end else begin
+      fft_in_valid <= unit_valid | (sample_valid & (sample_pass != PASS_INVERSE_ROWS));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    fft_in_pass <= unit_valid ? PASS_INVERSE_ROWS : sample_pass;
+    fft_in_sample <= unit_valid ? unit : sample;
+  end
 
   dme_fft32 #(
     .TAG_WIDTH(2)
