@@ -5,8 +5,9 @@ Copper-DME design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Every finding below came
 with a failing case, and the plan was changed as stated before the RTL was
-written. A second round on the corrected plan found six more cases. Their
-fixes are part of *Copper-DME specification* and *Copper-DME interface*.
+written. A second round on the corrected plan found six more cases, and the
+reference model found seven while its rules were worked through. Their fixes
+are part of *Copper-DME specification* and *Copper-DME interface*.
 
 The last column names the testbench run or flow run that covers each
 finding. Runs of the top-level testbench are named by their test case.
@@ -31,7 +32,9 @@ First round
      - high
      - ``A_BM`` driven per 32-bit half, an 8-entry write queue per spectrum
        bank with reads first, and a cycle-exact bank schedule.
-     - not yet covered
+     - ``workload`` (``tile_cycles``), with the queue overflow assertions
+       active in every run, and the engine's unit testbench (peak occupancy
+       2)
    * - R2
      - With no fixed ``rw_`` order, sending the warp windows first makes
        C(R, 0) about 8,500 cycles late (a row of about 208,500 cycles), and
@@ -40,7 +43,8 @@ First round
      - high
      - ``rw_`` alternates C(R, c) and W(R−3, c). The warp takes at most
        6,000 cycles a tile.
-     - not yet covered
+     - ``workload`` (``row_cycles`` with that order), ``stream_errors`` (W
+       before C flagged)
    * - R3
      - The inverse column pass is not stored, so a peak at (31, 5) lacks its
        neighbours (30, 5), (0, 5) across the wrap, and (31, 4), (31, 6), which
@@ -48,7 +52,7 @@ First round
      - medium
      - The peak fitter keeps column 0, the previous and the current column
        of the surface (about 1,500 flops).
-     - not yet covered
+     - ``tiles`` (peaks at x or y = 0 and 31)
    * - R4
      - A toggle crossing fires or loses events when one domain is reset
        alone. ``rst_n`` alone clears the ``clk`` follower, which then sees a
@@ -57,7 +61,9 @@ First round
      - Every receiver of a crossing signal is re-loaded from its sender, with
        no event, in its first cycle after release and while the sender is in
        reset.
-     - not yet covered
+     - ``reset_phases`` (each reset alone after odd and even toggle counts,
+       in each cycle of a crossing), ``workload`` (``cfg_rst_n`` alone in
+       mid-traffic)
    * - R5
      - A reset after beat 57 of a tile leaves a beat counter misframed, so
        every later tile straddles two. A beat handshaken just as reset asserts
@@ -66,8 +72,9 @@ First round
      - Framing by tag change, a tile of the wrong length dropped and
        flagged, the first tag after reset discarded, and reset assertion
        synchronised.
-     - unit testbench ``tb_loader`` (reset mid-tile, truncated and long
-       tiles, first tag after reset). Top level not yet covered.
+     - ``reset_clk`` (reset after beat 57, restart mid-tile, beat in the
+       first cycle after release), ``stream_errors`` (truncated and long
+       tiles), unit testbench ``tb_loader``
    * - R6
      - Missing neighbours count as zero in the relaxation. A uniform shift of
        2.00 px with λ = 0.25 settles at 1.56 px mid-lane and 1.12 px at the
@@ -75,7 +82,9 @@ First round
      - high
      - Existing neighbours weighted by (1 − λ)/n, a valid flag per RS and FM
        row, and no commit until all three rows are valid.
-     - not yet covered
+     - ``uniform`` (uniform shift stays uniform), ``lane_one``,
+       ``reset_clk`` (no output from the first rows). The four-state
+       simulation after reset is not yet covered.
    * - R7
      - A comparator that takes mesh row R−2 only after warped row R−3 holds
        ``mn_ready`` low. The FM commit stops, the warp waits on FM, and
@@ -83,14 +92,16 @@ First round
      - medium
      - FM is written without waiting on ``mn_``, a reader of its own feeds
        ``mn_``, and the fit waits only when ``mn_`` is five rows behind.
-     - not yet covered
+     - ``east`` (comparator that takes row R only after warped row R−1,
+       random East back-pressure)
    * - R8
      - A flat tile has 1,023 zero bins and no defined unit magnitude. With
        ±1 grey of noise the peak lands anywhere and the mesh keeps it.
      - high
      - Normalizer floor, offset and quality 0 on a tie or a non-negative
        denominator, and λ = 0 for low quality.
-     - not yet covered
+     - ``tiles`` (flat, noise-only and zero-bin tiles, blank margin of five
+       flat tiles in nine)
    * - R9
      - Closing 7.8125 ns to zero slack leaves 500 to 1,000 endpoints
        failing at 7.52 ns, 1,000 to 3,000 instances against about 1,050 a
@@ -142,7 +153,7 @@ Second round
      - The warp decides on a window once a tile of a row later than R'+2 has
        started and no fit is pending. A window without its three mesh rows is
        consumed, sends nothing, sets ERRORS b5 and counts a drop.
-     - not yet covered
+     - ``reset_clk`` (windows without a mesh consumed and flagged, ``irq``)
    * - S2
      - A scan tile dropped for its length leaves the engine pairing each
        scan tile with the previous column's window. Every later tile of the
@@ -152,7 +163,7 @@ Second round
      - The engine pairs buffers by tag and releases the older one of a
        mismatch (ERRORS b4). RS keeps a written mask per row, so a missing
        tile enters the fit as a rejected node.
-     - not yet covered
+     - ``stream_errors`` (dropped scan tile, pairing recovery)
    * - S3
      - Port and crossing flops with an asynchronous reset change their
        outputs through a reset-to-Q arc that no port budget or crossing path
@@ -161,7 +172,8 @@ Second round
      - The synchroniser samples the port for assertion too, and port and
        crossing flops are cleared through D one cycle before the asynchronous
        reset reaches them.
-     - not yet covered
+     - ``reset_clk`` and ``reset_both`` at the ports. The timing of the
+       reset arcs is not yet covered.
    * - S4
      - The crossings between ``clk`` and ``cfg_clk`` are timed as
        single-period paths with aligned edges, but the plan put the
@@ -181,7 +193,8 @@ Second round
      - AXI writes are held off while ``clk`` is not alive as seen in
        ``cfg_clk`` and while an earlier configuration write is not yet
        acknowledged.
-     - not yet covered
+     - ``reset_clk`` (write held off until release, then used),
+       ``reset_phases`` (writes at each cycle of the crossing)
    * - S6
      - The relaxation has no defined start value for a rejected node or for
        a row without an accepted node, so model and RTL can differ and a
@@ -190,4 +203,76 @@ Second round
      - Start values from the nearest accepted node in the row, else from
        the previous fit's final row when the window moved by exactly one row,
        else 0.
+     - unit testbench ``tb_mesh_fitter`` (bit-exact with the model, eight
+       scenes), ``tiles``
+
+Found while modelling
+=====================
+
+Writing the reference model took every rule of the corrected plan through
+integer cases, and seven more cases came out of it. Each was decided before
+the RTL of its unit was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 33 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With L = 1, or a row whose other tiles were all dropped, the row's
+       only raw shift is written after the next row start and clears the
+       complete bit that the row start had just set. Every fit over that row
+       is skipped.
+     - high
+     - A row is complete only once the peak fitter has written its last raw
+       shift after the later row start.
+     - ``lane_one``
+   * - M2
+     - A second row start can arrive while a fit is still deferred by the
+       five-row rule (only with L of 2 or less). The plan left that open.
+     - low
+     - The newer row start replaces the pending fit. The older one never
+       runs and does not count as a previous fit.
      - not yet covered
+   * - M3
+     - If ``fit_busy`` rose a cycle after the latest row-start row changed,
+       the warp could decide on a window before that frame's fit commits and
+       drop it wrongly.
+     - medium
+     - The fit is pending from the same edge at which the row start is
+       recorded.
+     - ``workload`` (no warp drop in steady state, counters checked)
+   * - M4
+     - Two tags 512 rows apart are later than each other in neither
+       direction, so pairing had no older tile to release.
+     - low
+     - The signed 10-bit distance makes 512 count as earlier, and the scan
+       tile is released.
+     - not yet covered
+   * - M5
+     - A larger LANE_TILES without a ``clk`` reset makes the warp and the
+       ``mn_`` reader use FM columns that no fit wrote.
+     - medium
+     - No change in the RTL. LANE_TILES is changed only after a ``clk``
+       reset, before the first tile.
+     - not yet covered
+   * - M6
+     - The warp interpolated between mesh rows over 32 lines, but tile rows
+       are 64 lines apart, so the y gradient of the displacement was applied
+       at twice its size inside a tile.
+     - high
+     - Weights in y count in 1/64 of a row pitch, with the bilinear sum
+       rounded by 2\ :sup:`11`.
+     - ``workload`` (every ``wr_`` beat bit-exact with the model)
+   * - M7
+     - With λ other than the default, w·nn + λ is 4096 ± 1 in Q12, and a
+       uniform shift of 8 pixels or more drifts by a few LSB over the sweeps
+       (λ = 2048 and d = 4000 give 4001 after 32 sweeps).
+     - low
+     - No change. Below 8 pixels, and so within the warp's clamp, a uniform
+       shift stays exact.
+     - ``uniform`` (at the default λ)
