@@ -20,23 +20,20 @@ module dme_fft_twiddle #(
   localparam logic signed [31:0] HALF = 32'sd8192;
 
   logic [4:0]               position;
-  logic [31:0]              rom;
-  logic signed [15:0]       rom_re;
-  logic signed [15:0]       rom_im;
-  logic signed [15:0]       factor_re;
-  logic signed [15:0]       factor_im;
+  logic [47:0]              rom;
+  logic signed [16:0]       sample_sum;
   logic signed [15:0]       sample_re;
   logic signed [15:0]       sample_im;
   logic signed [15:0]       weight_re;
-  logic signed [15:0]       weight_im;
-  logic signed [23:0]       rr_high;
-  logic signed [23:0]       ii_high;
-  logic signed [23:0]       ri_high;
-  logic signed [23:0]       ir_high;
-  logic signed [24:0]       rr_low;
-  logic signed [24:0]       ii_low;
-  logic signed [24:0]       ri_low;
-  logic signed [24:0]       ir_low;
+  logic signed [15:0]       weight_difference;
+  logic signed [15:0]       weight_sum;
+  logic signed [24:0]       common_high;
+  logic signed [25:0]       common_low;
+  logic signed [23:0]       real_high;
+  logic signed [24:0]       real_low;
+  logic signed [23:0]       imag_high;
+  logic signed [24:0]       imag_low;
+  logic signed [31:0]       common;
   logic signed [17:0]       total_re;
   logic signed [17:0]       total_im;
   logic [LATENCY-1:0]       valid_line;
@@ -52,74 +49,103 @@ module dme_fft_twiddle #(
   end
 
   // TWIDDLE ROM
-  // Forward factors, round(16384*cos) and round(-16384*sin); the inverse takes the conjugate.
+  // Three products instead of four: with W = wr + j*wi the ROM holds wr, wi - wr and wr + wi, and
+  // re = wr*(ar + ai) - ai*(wr + wi), im = wr*(ar + ai) + ar*(wi - wr). The integer results are those
+  // of the direct form. Factors are round(16384*cos) and round(-16384*sin), conjugated for the inverse.
   always_comb begin
-    case (position)
-      5'd0: rom = {16'sd16384, 16'sd0};
-      5'd1: rom = {16'sd16384, 16'sd0};
-      5'd2: rom = {16'sd16384, 16'sd0};
-      5'd3: rom = {16'sd16384, 16'sd0};
-      5'd4: rom = {16'sd16384, 16'sd0};
-      5'd5: rom = {16'sd16384, 16'sd0};
-      5'd6: rom = {16'sd16384, 16'sd0};
-      5'd7: rom = {16'sd16384, 16'sd0};
-      5'd8: rom = {16'sd16384, 16'sd0};
-      5'd9: rom = {16'sd15137, -16'sd6270};
-      5'd10: rom = {16'sd11585, -16'sd11585};
-      5'd11: rom = {16'sd6270, -16'sd15137};
-      5'd12: rom = {16'sd0, -16'sd16384};
-      5'd13: rom = {-16'sd6270, -16'sd15137};
-      5'd14: rom = {-16'sd11585, -16'sd11585};
-      5'd15: rom = {-16'sd15137, -16'sd6270};
-      5'd16: rom = {16'sd16384, 16'sd0};
-      5'd17: rom = {16'sd16069, -16'sd3196};
-      5'd18: rom = {16'sd15137, -16'sd6270};
-      5'd19: rom = {16'sd13623, -16'sd9102};
-      5'd20: rom = {16'sd11585, -16'sd11585};
-      5'd21: rom = {16'sd9102, -16'sd13623};
-      5'd22: rom = {16'sd6270, -16'sd15137};
-      5'd23: rom = {16'sd3196, -16'sd16069};
-      5'd24: rom = {16'sd16384, 16'sd0};
-      5'd25: rom = {16'sd13623, -16'sd9102};
-      5'd26: rom = {16'sd6270, -16'sd15137};
-      5'd27: rom = {-16'sd3196, -16'sd16069};
-      5'd28: rom = {-16'sd11585, -16'sd11585};
-      5'd29: rom = {-16'sd16069, -16'sd3196};
-      5'd30: rom = {-16'sd15137, 16'sd6270};
-      5'd31: rom = {-16'sd9102, 16'sd13623};
+    case ({in_inverse, position})
+      6'd0: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd1: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd2: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd3: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd4: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd5: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd6: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd7: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd8: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd9: rom = {16'sd15137, -16'sd21407, 16'sd8867};
+      6'd10: rom = {16'sd11585, -16'sd23170, 16'sd0};
+      6'd11: rom = {16'sd6270, -16'sd21407, -16'sd8867};
+      6'd12: rom = {16'sd0, -16'sd16384, -16'sd16384};
+      6'd13: rom = {-16'sd6270, -16'sd8867, -16'sd21407};
+      6'd14: rom = {-16'sd11585, 16'sd0, -16'sd23170};
+      6'd15: rom = {-16'sd15137, 16'sd8867, -16'sd21407};
+      6'd16: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd17: rom = {16'sd16069, -16'sd19265, 16'sd12873};
+      6'd18: rom = {16'sd15137, -16'sd21407, 16'sd8867};
+      6'd19: rom = {16'sd13623, -16'sd22725, 16'sd4521};
+      6'd20: rom = {16'sd11585, -16'sd23170, 16'sd0};
+      6'd21: rom = {16'sd9102, -16'sd22725, -16'sd4521};
+      6'd22: rom = {16'sd6270, -16'sd21407, -16'sd8867};
+      6'd23: rom = {16'sd3196, -16'sd19265, -16'sd12873};
+      6'd24: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd25: rom = {16'sd13623, -16'sd22725, 16'sd4521};
+      6'd26: rom = {16'sd6270, -16'sd21407, -16'sd8867};
+      6'd27: rom = {-16'sd3196, -16'sd12873, -16'sd19265};
+      6'd28: rom = {-16'sd11585, 16'sd0, -16'sd23170};
+      6'd29: rom = {-16'sd16069, 16'sd12873, -16'sd19265};
+      6'd30: rom = {-16'sd15137, 16'sd21407, -16'sd8867};
+      6'd31: rom = {-16'sd9102, 16'sd22725, 16'sd4521};
+      6'd32: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd33: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd34: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd35: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd36: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd37: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd38: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd39: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd40: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd41: rom = {16'sd15137, -16'sd8867, 16'sd21407};
+      6'd42: rom = {16'sd11585, 16'sd0, 16'sd23170};
+      6'd43: rom = {16'sd6270, 16'sd8867, 16'sd21407};
+      6'd44: rom = {16'sd0, 16'sd16384, 16'sd16384};
+      6'd45: rom = {-16'sd6270, 16'sd21407, 16'sd8867};
+      6'd46: rom = {-16'sd11585, 16'sd23170, 16'sd0};
+      6'd47: rom = {-16'sd15137, 16'sd21407, -16'sd8867};
+      6'd48: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd49: rom = {16'sd16069, -16'sd12873, 16'sd19265};
+      6'd50: rom = {16'sd15137, -16'sd8867, 16'sd21407};
+      6'd51: rom = {16'sd13623, -16'sd4521, 16'sd22725};
+      6'd52: rom = {16'sd11585, 16'sd0, 16'sd23170};
+      6'd53: rom = {16'sd9102, 16'sd4521, 16'sd22725};
+      6'd54: rom = {16'sd6270, 16'sd8867, 16'sd21407};
+      6'd55: rom = {16'sd3196, 16'sd12873, 16'sd19265};
+      6'd56: rom = {16'sd16384, -16'sd16384, 16'sd16384};
+      6'd57: rom = {16'sd13623, -16'sd4521, 16'sd22725};
+      6'd58: rom = {16'sd6270, 16'sd8867, 16'sd21407};
+      6'd59: rom = {-16'sd3196, 16'sd19265, 16'sd12873};
+      6'd60: rom = {-16'sd11585, 16'sd23170, 16'sd0};
+      6'd61: rom = {-16'sd16069, 16'sd19265, -16'sd12873};
+      6'd62: rom = {-16'sd15137, 16'sd8867, -16'sd21407};
+      6'd63: rom = {-16'sd9102, -16'sd4521, -16'sd22725};
     endcase
   end
 
-  assign rom_re = rom[31:16];
-  assign rom_im = rom[15:0];
-
-  assign factor_re = rom_re;
-  assign factor_im = in_inverse ? -rom_im : rom_im;
-
   // OPERANDS
   always_ff @(posedge clk) begin
+    sample_sum <= 17'($signed(in_re)) + 17'($signed(in_im));
     sample_re <= $signed(in_re);
     sample_im <= $signed(in_im);
-    weight_re <= factor_re;
-    weight_im <= factor_im;
+    weight_re <= rom[47:32];
+    weight_difference <= rom[31:16];
+    weight_sum <= rom[15:0];
   end
 
   // PARTIAL PRODUCTS
-  // Each 16x16 product is split on the factor into a signed high byte and an unsigned low byte.
+  // Each product is split on the factor into a signed high byte and an unsigned low byte.
   always_ff @(posedge clk) begin
-    rr_high <= sample_re * $signed(weight_re[15:8]);
-    ii_high <= sample_im * $signed(weight_im[15:8]);
-    ri_high <= sample_re * $signed(weight_im[15:8]);
-    ir_high <= sample_im * $signed(weight_re[15:8]);
-    rr_low <= sample_re * $signed({1'b0, weight_re[7:0]});
-    ii_low <= sample_im * $signed({1'b0, weight_im[7:0]});
-    ri_low <= sample_re * $signed({1'b0, weight_im[7:0]});
-    ir_low <= sample_im * $signed({1'b0, weight_re[7:0]});
+    common_high <= sample_sum * $signed(weight_re[15:8]);
+    common_low <= sample_sum * $signed({1'b0, weight_re[7:0]});
+    real_high <= sample_im * $signed(weight_sum[15:8]);
+    real_low <= sample_im * $signed({1'b0, weight_sum[7:0]});
+    imag_high <= sample_re * $signed(weight_difference[15:8]);
+    imag_low <= sample_re * $signed({1'b0, weight_difference[7:0]});
   end
 
   // SUM AND ROUNDING
-  assign total_re = 18'(((32'(rr_high) <<< 8) + 32'(rr_low) - (32'(ii_high) <<< 8) - 32'(ii_low) + HALF) >>> 14);
-  assign total_im = 18'(((32'(ri_high) <<< 8) + 32'(ri_low) + (32'(ir_high) <<< 8) + 32'(ir_low) + HALF) >>> 14);
+  assign common = (32'(common_high) <<< 8) + 32'(common_low) + HALF;
+  assign total_re = 18'((common - (32'(real_high) <<< 8) - 32'(real_low)) >>> 14);
+  assign total_im = 18'((common + (32'(imag_high) <<< 8) + 32'(imag_low)) >>> 14);
 
   always_ff @(posedge clk) begin
     out_re <= total_re[15:0];
