@@ -111,6 +111,7 @@ def row_later(a, b):
 
 
 def warp_columns(col, lanes):
+    """Columns c-1, c, c+1; a neighbour outside 0..lanes-1 is replaced by c."""
     def pick(candidate):
         return candidate if 0 <= candidate <= lanes - 1 else col
     return pick(col - 1), col, pick(col + 1)
@@ -125,8 +126,9 @@ def warp_tile(window, mesh, col, lanes):
     out = [[0] * 32 for _ in range(32)]
     clamps = 0
     for y in range(32):
+        # mesh rows are 64 lines apart, so fy is in 1/64
         if y < 16:
-            ra, rb, fy = 0, 1, y + 16
+            ra, rb, fy = 0, 1, y + 48
         else:
             ra, rb, fy = 1, 2, y - 16
         for x in range(32):
@@ -137,8 +139,8 @@ def warp_tile(window, mesh, col, lanes):
             shift = []
             clamped = False
             for comp in range(2):
-                total = ((32 - fx) * (32 - fy) * mesh[ra][ca][comp] + fx * (32 - fy) * mesh[ra][cb][comp]
-                         + (32 - fx) * fy * mesh[rb][ca][comp] + fx * fy * mesh[rb][cb][comp] + 512) >> 10
+                total = ((32 - fx) * (64 - fy) * mesh[ra][ca][comp] + fx * (64 - fy) * mesh[ra][cb][comp]
+                         + (32 - fx) * fy * mesh[rb][ca][comp] + fx * fy * mesh[rb][cb][comp] + 1024) >> 11
                 value = -total
                 limited = max(-1024, min(1023, value))
                 clamped |= limited != value
