@@ -46,18 +46,20 @@ module dme_mesh_fitter #(
   output logic [47:0]     mn_data
 );
 
-  localparam int LINES = (6 + N_MESH_UNITS - 1) / N_MESH_UNITS;
+  localparam int OWNED = (6 + N_MESH_UNITS - 1) / N_MESH_UNITS;
+  localparam int IN_FLIGHT = (N_MESH_UNITS == 4) ? 2 : 1;
+  localparam int STEP = (6 * IN_FLIGHT + N_MESH_UNITS - 1) / N_MESH_UNITS;
   localparam int RESULT_LATENCY = 6;
 
-  // Rotations after the last sweep that still take results in flight
-  function automatic int drain_steps();
+  // Rotations from the step of an update to the edge that takes its result, at most
+  function automatic int result_steps();
     int most;
     most = 0;
-    for (int p = 0; p < LINES; p++) begin
+    for (int p = 0; p < STEP; p++) begin
       int tap;
       int steps;
-      tap = (LINES - 1 - ((p + RESULT_LATENCY) % LINES)) % LINES;
-      steps = (p + RESULT_LATENCY + tap) / LINES;
+      tap = (STEP - 1 - ((p + RESULT_LATENCY) % STEP)) % STEP;
+      steps = (p + RESULT_LATENCY + tap) / STEP;
       if (steps > most) begin
         most = steps;
       end
@@ -65,7 +67,10 @@ module dme_mesh_fitter #(
     return most;
   endfunction
 
-  localparam int DRAIN = drain_steps();
+  // With two sweeps in flight the lag sweep trails by LAG columns and spills into the next
+  // revolution, so the final revolution keeps the step rate until its last result is back.
+  localparam int LAG = (IN_FLIGHT == 2) ? result_steps() + 2 : 0;
+  localparam int DRAIN = LAG + result_steps();
 
   typedef enum logic [1:0] {
     IDLE,
@@ -284,9 +289,14 @@ module dme_mesh_fitter #(
   );
 
   // SWEEP SEQUENCE
+  // A revolution of 32 column steps runs IN_FLIGHT sweeps. sweeps_left counts the sweeps not yet
+  // started, and spill marks a lag sweep that still has its last LAG columns to do.
   logic [2:0] phase;
   logic [4:0] column;
   logic [6:0] sweeps_left;
+  logic       spill;
+  logic       lead_issue;
+  logic       lag_issue;
   logic       step_end;
   logic       draining;
   logic       rotate_step;
@@ -295,12 +305,15 @@ module dme_mesh_fitter #(
   logic       ring_load;
   logic [5:0][15:0] head_all;
 
-  assign step_end = (phase == 3'(LINES - 1));
+  assign step_end = (phase == 3'(STEP - 1));
   assign draining = ({1'b0, column} < 6'(DRAIN));
   assign rotate_step = step_end && ((state == SWEEP) || ((state == FINISH) && draining));
   assign rotate_fast = (state == FINISH) && !draining;
   assign ring_load = (state == PREPARE) && load_valid;
   assign ring_shift = ring_load || rotate_step || rotate_fast;
+  assign lead_issue = (state == SWEEP);
+  assign lag_issue = (IN_FLIGHT == 2) && (((state == SWEEP) && ({1'b0, column} >= 6'(LAG)) && (sweeps_left >= 7'd2))
+                                          || (((state == SWEEP) || (state == FINISH)) && spill && ({1'b0, column} < 6'(LAG))));
 
   logic       commit_we;
   logic [7:0] commit_addr;
@@ -315,6 +328,7 @@ module dme_mesh_fitter #(
       phase <= '0;
       column <= '0;
       sweeps_left <= '0;
+      spill <= 1'b0;
       previous_ran <= 1'b0;
       previous_row <= '0;
       rings_loaded <= 1'b0;
@@ -337,6 +351,7 @@ module dme_mesh_fitter #(
         end
         PREPARE: begin
           sweeps_left <= sweeps;
+          spill <= 1'b0;
           if (load_valid && load_last) begin
             rings_loaded <= 1'b1;
             fm_slot_valid[commit_row[2:0]] <= 1'b0;
@@ -348,9 +363,12 @@ module dme_mesh_fitter #(
           if (step_end) begin
             column <= column + 5'd1;
             if (column == 5'd31) begin
-              sweeps_left <= sweeps_left - 7'd1;
-              if (sweeps_left == 7'd1) begin
+              spill <= (IN_FLIGHT == 2) && (sweeps_left >= 7'd2);
+              if (sweeps_left <= 7'(IN_FLIGHT)) begin
+                sweeps_left <= 7'd0;
                 state <= FINISH;
+              end else begin
+                sweeps_left <= sweeps_left - 7'(IN_FLIGHT);
               end
             end
           end
@@ -404,7 +422,19 @@ module dme_mesh_fitter #(
   end
 
   // NODE UNITS
-  logic [N_MESH_UNITS-1:0][LINES-1:0][15:0] unit_head;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][15:0] unit_mesh_head;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][15:0] unit_mesh_next;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][16:0] unit_data_head;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][15:0] unit_mesh_lag;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][15:0] unit_mesh_lag_next;
+  logic [N_MESH_UNITS-1:0][OWNED-1:0][16:0] unit_data_lag;
+  logic [N_MESH_UNITS-1:0][STEP-1:0][15:0]  result_all;
+  logic [N_MESH_UNITS-1:0][STEP-1:0]        result_valid_all;
+  logic [5:0][15:0] mesh_next;
+  logic [5:0][16:0] data_head;
+  logic [5:0][15:0] mesh_lag;
+  logic [5:0][15:0] mesh_lag_next;
+  logic [5:0][16:0] data_lag;
 
   for (genvar u = 0; u < N_MESH_UNITS; u++) begin : g_unit
     dme_mesh_unit #(
@@ -418,22 +448,43 @@ module dme_mesh_fitter #(
       .ring_shift(ring_shift),
       .ring_load(ring_load),
       .ring_writeback(rotate_step),
-      .issue(state == SWEEP),
+      .lead_issue(lead_issue),
+      .lag_issue(lag_issue),
       .phase(phase),
       .column(column),
+      .lag_column(5'(column - 5'(LAG))),
       .lane_tiles(lane_tiles),
       .lambda(lambda),
       .weight_accepted(weight_accepted),
       .weight_rejected(weight_rejected),
       .load_mesh(load_mesh),
       .load_data(load_data),
-      .head_all(head_all),
-      .head(unit_head[u])
+      .mesh_head(head_all),
+      .mesh_next(mesh_next),
+      .data_head(data_head),
+      .mesh_lag(mesh_lag),
+      .mesh_lag_next(mesh_lag_next),
+      .data_lag(data_lag),
+      .result_all(result_all),
+      .result_valid_all(result_valid_all),
+      .own_mesh_head(unit_mesh_head[u]),
+      .own_mesh_next(unit_mesh_next[u]),
+      .own_data_head(unit_data_head[u]),
+      .own_mesh_lag(unit_mesh_lag[u]),
+      .own_mesh_lag_next(unit_mesh_lag_next[u]),
+      .own_data_lag(unit_data_lag[u]),
+      .result(result_all[u]),
+      .result_valid(result_valid_all[u])
     );
   end
 
-  for (genvar l = 0; l < 6; l++) begin : g_head
-    assign head_all[l] = unit_head[l % N_MESH_UNITS][l / N_MESH_UNITS];
+  for (genvar l = 0; l < 6; l++) begin : g_line
+    assign head_all[l] = unit_mesh_head[l % N_MESH_UNITS][l / N_MESH_UNITS];
+    assign mesh_next[l] = unit_mesh_next[l % N_MESH_UNITS][l / N_MESH_UNITS];
+    assign data_head[l] = unit_data_head[l % N_MESH_UNITS][l / N_MESH_UNITS];
+    assign mesh_lag[l] = unit_mesh_lag[l % N_MESH_UNITS][l / N_MESH_UNITS];
+    assign mesh_lag_next[l] = unit_mesh_lag_next[l % N_MESH_UNITS][l / N_MESH_UNITS];
+    assign data_lag[l] = unit_data_lag[l % N_MESH_UNITS][l / N_MESH_UNITS];
   end
 
   // COMMIT

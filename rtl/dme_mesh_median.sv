@@ -75,6 +75,16 @@ module dme_mesh_median (
     end
   endfunction
 
+  function automatic logic [2:0] slot_of(logic [1:0] row);
+    if (row == 2'd2) begin
+      return row_slot[2];
+    end else if (row == 2'd1) begin
+      return row_slot[1];
+    end else begin
+      return row_slot[0];
+    end
+  endfunction
+
   // RETURN TAGS
   // A granted read returns in rd_data three cycles later; the tag rides alongside.
   typedef struct packed {
@@ -141,8 +151,10 @@ module dme_mesh_median (
   logic       engine_last;
   logic       shift;
 
+  // The next shift waits for the rank select of the last median, whose value is picked from the
+  // window in the cycle of the shift.
   assign engine_last = engine_busy && (engine_step == 3'd5);
-  assign shift = (state == MEDIAN) && incoming_full && (!engine_busy || engine_last);
+  assign shift = (state == MEDIAN) && incoming_full && !engine_busy && !order_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,120 +232,178 @@ module dme_mesh_median (
     end
   end
 
-  // MEDIAN STAGE 0: CANDIDATES
-  // Candidate i = 3 * row + column (west, middle, east) of the window.
-  logic [1:0] engine_row;
-  logic       engine_dy;
+  // CANDIDATES
+  // Candidate i = 3 * row + column (west, middle, east) of the window. The window holds still until
+  // the last median of its column has picked its value, so no stage keeps a copy of the values.
+  logic [1:0]       engine_row;
+  logic             engine_dy;
+  logic [8:0][15:0] window_dx;
+  logic [8:0][15:0] window_dy;
+  logic [8:0]       window_ok;
 
   assign engine_row = engine_step[2:1];
   assign engine_dy = engine_step[0];
 
-  logic [8:0]         m1_ok;
-  logic [8:0][15:0]   m1_value;
-  logic [15:0]        m1_centre;
-  logic               m1_centre_ok;
-  logic               m1_valid;
-  logic [1:0]         m1_row;
-  logic               m1_dy;
-  logic [4:0]         m1_column;
+  for (genvar rr = 0; rr < 3; rr++) begin : g_window_row
+    assign window_dx[3*rr] = west_column[rr].dx;
+    assign window_dx[3*rr+1] = middle_column[rr].dx;
+    assign window_dx[3*rr+2] = east_column[rr].dx;
+    assign window_dy[3*rr] = west_column[rr].dy;
+    assign window_dy[3*rr+1] = middle_column[rr].dy;
+    assign window_dy[3*rr+2] = east_column[rr].dy;
+    assign window_ok[3*rr] = west_exists && west_column[rr].quality_ok;
+    assign window_ok[3*rr+1] = middle_exists && middle_column[rr].quality_ok;
+    assign window_ok[3*rr+2] = east_exists && east_column[rr].quality_ok;
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m1_valid <= 1'b0;
-      m1_ok <= '0;
+  // Row selects of the three-entry arrays; row 3 never occurs
+  function automatic logic [15:0] row_pick(logic [2:0][15:0] values, logic [1:0] row);
+    if (row == 2'd2) begin
+      return values[2];
+    end else if (row == 2'd1) begin
+      return values[1];
     end else begin
-      m1_valid <= engine_busy;
-      for (int rr = 0; rr < 3; rr++) begin
-        m1_ok[3*rr] <= west_exists && west_column[rr].quality_ok && (rr <= 32'(engine_row) + 1) && (rr + 1 >= 32'(engine_row));
-        m1_ok[3*rr+1] <= middle_exists && middle_column[rr].quality_ok && (rr <= 32'(engine_row) + 1) && (rr + 1 >= 32'(engine_row));
-        m1_ok[3*rr+2] <= east_exists && east_column[rr].quality_ok && (rr <= 32'(engine_row) + 1) && (rr + 1 >= 32'(engine_row));
-      end
+      return values[0];
     end
-  end
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int rr = 0; rr < 3; rr++) begin
-      m1_value[3*rr] <= engine_dy ? west_column[rr].dy : west_column[rr].dx;
-      m1_value[3*rr+1] <= engine_dy ? middle_column[rr].dy : middle_column[rr].dx;
-      m1_value[3*rr+2] <= engine_dy ? east_column[rr].dy : east_column[rr].dx;
-    end
-    m1_centre <= engine_dy ? middle_column[engine_row].dy : middle_column[engine_row].dx;
-    m1_centre_ok <= middle_column[engine_row].quality_ok;
-    m1_row <= engine_row;
-    m1_dy <= engine_dy;
-    m1_column <= engine_column;
-  end
+  // Index of the pair (a, b), a < b, in the order matrix
+  function automatic int pair_index(int a, int b);
+    return a * 9 - (a * (a + 1)) / 2 + (b - a - 1);
+  endfunction
 
-  // MEDIAN STAGE 1: ORDER AND DISTANCE
-  // ahead[i][j] is set when candidate j sorts ahead of candidate i (smaller, or equal with lower index).
-  logic [8:0][8:0] m2_ahead;
-  logic [8:0]      m2_near;
-  logic [8:0]      m2_ok;
-  logic            m2_centre_ok;
-  logic            m2_valid;
-  logic [1:0]      m2_row;
-  logic            m2_dy;
-  logic [4:0]      m2_column;
-
-  logic [8:0][8:0] ahead;
-  logic [8:0]      near;
+  // MEDIAN STAGE 1: ORDER
+  logic [8:0][15:0] engine_values;
+  logic [8:0]       engine_ok;
+  logic [35:0]      order_le;
+  logic [8:0]       order_ok;
+  logic             order_valid;
+  logic [1:0]       order_row;
+  logic             order_dy;
+  logic [4:0]       order_column;
 
   always_comb begin
+    engine_values = engine_dy ? window_dy : window_dx;
     for (int i = 0; i < 9; i++) begin
-      for (int j = 0; j < 9; j++) begin
-        if (j < i) begin
-          ahead[i][j] = $signed(m1_value[j]) <= $signed(m1_value[i]);
-        end else if (j > i) begin
-          ahead[i][j] = $signed(m1_value[j]) < $signed(m1_value[i]);
-        end else begin
-          ahead[i][j] = 1'b0;
-        end
-      end
-      near[i] = (18'($signed(m1_centre)) - 18'($signed(m1_value[i])) <= $signed({2'b00, outlier_max}))
-             && (18'($signed(m1_value[i])) - 18'($signed(m1_centre)) <= $signed({2'b00, outlier_max}));
+      engine_ok[i] = window_ok[i] && (i / 3 <= 32'(engine_row) + 1) && (i / 3 + 1 >= 32'(engine_row));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m2_valid <= 1'b0;
+      order_valid <= 1'b0;
     end else begin
-      m2_valid <= m1_valid;
+      order_valid <= engine_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    m2_ahead <= ahead;
-    m2_near <= near;
-    m2_ok <= m1_ok;
-    m2_centre_ok <= m1_centre_ok;
-    m2_row <= m1_row;
-    m2_dy <= m1_dy;
-    m2_column <= m1_column;
+    for (int a = 0; a < 9; a++) begin
+      for (int b = a + 1; b < 9; b++) begin
+        order_le[pair_index(a, b)] <= $signed(engine_values[a]) <= $signed(engine_values[b]);
+      end
+    end
+    order_ok <= engine_ok;
+    order_row <= engine_row;
+    order_dy <= engine_dy;
+    order_column <= engine_column;
   end
 
-  // MEDIAN STAGE 2: RANK SELECT AND OUTLIER TEST
+  // MEDIAN STAGE 2: RANK SELECT
+  // Candidate j sorts ahead of candidate i when it is smaller, or equal with the lower index.
   logic [3:0] count;
   logic [3:0] target;
   logic [8:0] selected;
-  logic       close;
+  logic [8:0] pick_selected;
+  logic       pick_valid;
+  logic [1:0] pick_row;
+  logic       pick_dy;
+  logic [4:0] pick_column;
 
   always_comb begin
     count = '0;
     for (int i = 0; i < 9; i++) begin
-      count = count + {3'b000, m2_ok[i]};
+      count = count + {3'b000, order_ok[i]};
     end
     target = (count - 4'd1) >> 1;
-    close = 1'b0;
     for (int i = 0; i < 9; i++) begin
       logic [3:0] rank;
       rank = '0;
       for (int j = 0; j < 9; j++) begin
-        rank = rank + {3'b000, m2_ok[j] & m2_ahead[i][j]};
+        if (j < i) begin
+          rank = rank + {3'b000, order_ok[j] & order_le[pair_index(j, i)]};
+        end else if (j > i) begin
+          rank = rank + {3'b000, order_ok[j] & !order_le[pair_index(i, j)]};
+        end
       end
-      selected[i] = m2_ok[i] && (rank == target);
-      close = close | (selected[i] & m2_near[i]);
+      selected[i] = order_ok[i] && (rank == target);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= order_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_selected <= selected;
+    pick_row <= order_row;
+    pick_dy <= order_dy;
+    pick_column <= order_column;
+  end
+
+  // MEDIAN STAGE 3: OUTLIER TEST
+  // No candidate is selected when none passed the quality test, and the node is then rejected.
+  logic [15:0] median;
+  logic [15:0] centre;
+  logic        centre_ok;
+  logic        close;
+  logic        test_close;
+  logic        test_centre_ok;
+  logic        test_valid;
+  logic [1:0]  test_row;
+  logic        test_dy;
+  logic [4:0]  test_column;
+
+  always_comb begin
+    median = '0;
+    for (int i = 0; i < 9; i++) begin
+      median = median | ((pick_dy ? window_dy[i] : window_dx[i]) & {16{pick_selected[i]}});
+    end
+    if (pick_dy) begin
+      centre = row_pick({middle_column[2].dy, middle_column[1].dy, middle_column[0].dy}, pick_row);
+    end else begin
+      centre = row_pick({middle_column[2].dx, middle_column[1].dx, middle_column[0].dx}, pick_row);
+    end
+    if (pick_row == 2'd2) begin
+      centre_ok = middle_column[2].quality_ok;
+    end else if (pick_row == 2'd1) begin
+      centre_ok = middle_column[1].quality_ok;
+    end else begin
+      centre_ok = middle_column[0].quality_ok;
+    end
+    close = (pick_selected != 9'd0)
+         && (18'($signed(centre)) - 18'($signed(median)) <= $signed({2'b00, outlier_max}))
+         && (18'($signed(median)) - 18'($signed(centre)) <= $signed({2'b00, outlier_max}));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_close <= close;
+    test_centre_ok <= centre_ok;
+    test_row <= pick_row;
+    test_dy <= pick_dy;
+    test_column <= pick_column;
   end
 
   logic [2:0][31:0] accepted_mask;
@@ -345,11 +415,11 @@ module dme_mesh_median (
       x_close <= 1'b0;
     end else if (start) begin
       accepted_mask <= '0;
-    end else if (m2_valid) begin
-      if (!m2_dy) begin
-        x_close <= close;
+    end else if (test_valid) begin
+      if (!test_dy) begin
+        x_close <= test_close;
       end else begin
-        accepted_mask[m2_row][m2_column] <= m2_centre_ok & x_close & close;
+        accepted_mask[test_row][test_column] <= test_centre_ok & x_close & test_close;
       end
     end
   end
@@ -371,7 +441,7 @@ module dme_mesh_median (
   logic [31:0] item_mask;
   logic        item_in_lane;
 
-  assign item_mask = accepted_mask[item_row];
+  assign item_mask = (item_row == 2'd2) ? accepted_mask[2] : ((item_row == 2'd1) ? accepted_mask[1] : accepted_mask[0]);
   assign item_in_lane = ({1'b0, item_column} < lane_tiles);
   assign a_issue = a_valid && (!a_read || rd_gnt);
   assign a_take = (state == LOAD) && !item_done && (!a_valid || a_issue);
@@ -394,7 +464,7 @@ module dme_mesh_median (
       if (a_take) begin
         a_valid <= 1'b1;
         a_read <= item_in_lane && (item_mask != 32'd0);
-        a_addr <= {row_slot[item_row], nearest_column(item_mask, item_column)};
+        a_addr <= {slot_of(item_row), nearest_column(item_mask, item_column)};
         a_tag.valid <= 1'b1;
         a_tag.load_pass <= 1'b1;
         a_tag.read <= item_in_lane && (item_mask != 32'd0);
@@ -421,20 +491,24 @@ module dme_mesh_median (
 
   // RS REQUEST
   always_comb begin
-    issue_tag = '0;
     if (median_req) begin
       rd_req = 1'b1;
-      rd_addr = {row_slot[read_row], read_column[4:0]};
-      issue_tag.valid = rd_gnt;
-      issue_tag.written = rd_written;
-      issue_tag.row = read_row;
+      rd_addr = {slot_of(read_row), read_column[4:0]};
     end else begin
       rd_req = (state == LOAD) && a_valid && a_read;
       rd_addr = a_addr;
-      if (a_issue) begin
-        issue_tag = a_tag;
-        issue_tag.written = rd_written;
-      end
+    end
+  end
+
+  always_comb begin
+    issue_tag = '0;
+    if (median_req) begin
+      issue_tag.valid = rd_gnt;
+      issue_tag.written = rd_written;
+      issue_tag.row = read_row;
+    end else if (a_issue) begin
+      issue_tag = a_tag;
+      issue_tag.written = rd_written;
     end
   end
 
@@ -468,7 +542,7 @@ module dme_mesh_median (
   // SEQUENCE
   logic median_finished;
 
-  assign median_finished = (read_column > lane_tiles) && !engine_busy && !m1_valid && !m2_valid;
+  assign median_finished = (read_column > lane_tiles) && !engine_busy && !order_valid && !pick_valid && !test_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

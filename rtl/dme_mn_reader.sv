@@ -41,8 +41,23 @@ module dme_mn_reader (
   logic [2:0]            count;
   logic                  pop;
 
+  logic [9:0] row;
+  logic [5:0] lane;
+
+  // The index runs 0..DEPTH-1 only; the loop keeps the select within the queue.
+  always_comb begin
+    row = queue_row[0];
+    lane = queue_lane[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (head_index == 3'(i)) begin
+        row = queue_row[i];
+        lane = queue_lane[i];
+      end
+    end
+  end
+
   assign waiting = count;
-  assign oldest_row = queue_row[head_index];
+  assign oldest_row = row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,12 +87,8 @@ module dme_mn_reader (
   state_t     state;
   logic [4:0] column;
   logic [1:0] wait_count;
-  logic [9:0] row;
-  logic [5:0] lane;
   logic       beat_done;
 
-  assign row = queue_row[head_index];
-  assign lane = queue_lane[head_index];
   assign beat_done = mn_valid && mn_ready;
   assign pop = (state == SEND) && beat_done && ({1'b0, column} == lane - 6'd1);
   assign rd_en = (state == REQUEST);

@@ -34,8 +34,14 @@ def lower_median(values):
     return values[(len(values) - 1) // 2]
 
 
+STATS = dict(rejected_quality=0, rejected_outlier=0, accepted=0, nearest_tie=0, previous_rows=0,
+             zero_rows=0, saturated=0, lanes_short=0, no_sweeps=0)
+
+
 def fit(raw, lane, lam, sweeps, quality_min, outlier_max, previous):
     """raw[r][c] = (dx, dy, q), r = 0 oldest; previous: kept 3x32 state or None. Returns final 3xL."""
+    STATS["lanes_short"] += lane < COLUMNS
+    STATS["no_sweeps"] += sweeps == 0
     ok = [[raw[r][c][2] >= quality_min for c in range(lane)] for r in range(3)]
     accepted = [[False] * lane for _ in range(3)]
     for r in range(3):
@@ -50,6 +56,8 @@ def fit(raw, lane, lam, sweeps, quality_min, outlier_max, previous):
                 if abs(raw[r][c][comp] - lower_median(values)) > outlier_max:
                     good = False
             accepted[r][c] = good
+            STATS["accepted" if good else "rejected_outlier"] += 1
+    STATS["rejected_quality"] += sum(not v for row in ok for v in row)
 
     start = []
     for r in range(3):
@@ -61,12 +69,16 @@ def fit(raw, lane, lam, sweeps, quality_min, outlier_max, previous):
                 for k in columns:
                     if best is None or abs(k - c) < abs(best - c):
                         best = k
+                    elif abs(k - c) == abs(best - c) and k != best:
+                        STATS["nearest_tie"] += 1
                 row.append((raw[r][best][0], raw[r][best][1]))
             elif previous is not None:
                 source = min(r + 1, 2)
                 row.append(tuple(previous[source][c]))
             else:
                 row.append((0, 0))
+        if not columns:
+            STATS["previous_rows" if previous is not None else "zero_rows"] += 1
         start.append(row)
 
     def weight(r, c):
@@ -90,7 +102,9 @@ def fit(raw, lane, lam, sweeps, quality_min, outlier_max, previous):
                         total += state[r + 1][c][comp]
                     p = w * total + lam_n * raw[r][c][comp]
                     west = w * new[r][c - 1][comp] if c > 0 else 0
-                    new[r][c][comp] = sat16((west + p + 2048) >> 12)
+                    value = (west + p + 2048) >> 12
+                    STATS["saturated"] += value != sat16(value)
+                    new[r][c][comp] = sat16(value)
         state = new
     return [[tuple(v) for v in row] for row in state]
 
@@ -188,8 +202,9 @@ def pattern_row(rng, kind, cfg, base):
         for c in range(COLUMNS):
             row.append((rng.randint(-900, 900), rng.randint(-900, 900), rng.randint(0, max(0, qmin - 1))))
     elif kind == "extreme":
+        sign = rng.choice([-1, 1])
         for c in range(COLUMNS):
-            row.append((rng.choice([-32768, 32767, 32000, -32000]), rng.choice([-32768, 32767]), 16383))
+            row.append((sign * rng.choice([32767, 32766, 32000]), rng.choice([-32768, 32767]), 16383))
     else:
         raise ValueError(kind)
     return row, skipped
@@ -234,6 +249,9 @@ def build(scene, rng, frames):
         # configuration sampled by the fit of this frame
         if scene == "random":
             cfg = random_cfg(rng, full_lane=False)
+        elif scene == "extreme":
+            cfg = dict(DEFAULT_CFG, lam=rng.choice([1, 3, 1023, 2049, 4095]), sweeps=rng.choice([0, 1, 5, 32]),
+                       qmin=rng.choice([0, 1024]), omax=65535, lane=rng.choice([1, 2, 3, 32]))
         elif scene == "uniform":
             cfg = dict(DEFAULT_CFG, lam=rng.choice([0, 1024, 2048, 4095]), sweeps=rng.choice([1, 32]))
         else:
@@ -260,7 +278,7 @@ def build(scene, rng, frames):
         kind = {"random": rng.choice(["random", "random", "margins", "outliers", "empty", "extreme"]),
                 "uniform": "uniform", "margins": rng.choice(["margins", "margins", "uniform"]),
                 "outliers": "outliers", "empty": rng.choice(["empty", "outliers", "outliers"]),
-                "collide": "random", "behind": "outliers", "wrap": "outliers"}[scene]
+                "collide": "random", "behind": "outliers", "wrap": "outliers", "extreme": "extreme"}[scene]
         row, skipped = pattern_row(rng, kind, cfg, base)
         writes = [(frame, c, row[c]) for c in range(COLUMNS) if c not in skipped]
         keep_late = rng.randint(0, 3)
@@ -308,7 +326,8 @@ def build(scene, rng, frames):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scene", default="random",
-                        choices=["random", "uniform", "margins", "outliers", "empty", "collide", "behind", "wrap"])
+                        choices=["random", "uniform", "margins", "outliers", "empty", "collide", "behind", "wrap",
+                                 "extreme"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=12)
     parser.add_argument("--out", required=True)
@@ -327,8 +346,9 @@ def main():
         handle.write("\n".join(script.lines) + "\n")
     with open(os.path.join(args.out, "mn.hex"), "w") as handle:
         handle.write("%012x\n" % len(beats) + "".join("%012x\n" % b for b in beats))
-    print("scene %s seed %d: %d commits, %d mn beats, model %s" % (
-        args.scene, args.seed, len(fitter.commits), len(beats), "checked" if dme_model else "absent"))
+    print("scene %s seed %d: %d commits, %d mn beats, model %s; %s" % (
+        args.scene, args.seed, len(fitter.commits), len(beats), "checked" if dme_model else "absent",
+        " ".join("%s %d" % item for item in STATS.items())))
 
 
 if __name__ == "__main__":

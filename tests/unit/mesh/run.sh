@@ -4,7 +4,7 @@
 
 seed=${1:-1}
 units=${2:-"1 2 3 4"}
-scenes=${3:-"random uniform margins outliers empty collide behind wrap"}
+scenes=${3:-"random uniform margins outliers empty collide behind wrap extreme"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=$root/build/mesh
