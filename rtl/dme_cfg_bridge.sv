@@ -97,16 +97,24 @@ module dme_cfg_bridge (
   end
 
   // COUNTER CLEAR
+  // The clear toggle is first taken into a register of its own, and its change is found inside this domain, so
+  // that no crossing path runs into the counters' adders. The re-load term is delayed to match.
   logic follow_clear;
+  logic last_clear;
+  logic reload_delayed;
   logic clear;
 
-  assign clear = ~reload & (follow_clear != cfg_xing_clear);
+  assign clear = ~reload_delayed & (follow_clear != last_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       follow_clear <= 1'b0;
+      last_clear <= 1'b0;
+      reload_delayed <= 1'b1;
     end else begin
       follow_clear <= cfg_xing_clear;
+      last_clear <= follow_clear;
+      reload_delayed <= reload;
     end
   end
 

@@ -511,8 +511,9 @@ module tb_regs;
     fork
       axi_write(CTRL, 32'd1);
       begin
+        // The counters restart two main-clock edges after the toggle changes.
         @(posedge cfg_xing_clear or negedge cfg_xing_clear);
-        @(negedge clk);
+        repeat (2) @(negedge clk);
         tile_done <= 1'b1;
         @(negedge clk);
         tile_done <= 1'b0;
