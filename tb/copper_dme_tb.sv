@@ -7,7 +7,7 @@ module copper_dme_tb;
   localparam int OP_READ       = 'h02;   // a = address, b = expected, c = mask
   localparam int OP_POLL       = 'h03;   // a = address, b = value, c = mask
   localparam int OP_SEGMENT    = 'h04;   // a = segment
-  localparam int OP_WAIT_DONE  = 'h05;   // a = timeout in clk cycles, 0 for the default
+  localparam int OP_WAIT_DONE  = 'h05;   // a = timeout in clk cycles or 0, b = wr_ beats, c = mn_ beats
   localparam int OP_RESET      = 'h06;   // a = domains (1 clk, 2 cfg_clk), b = clk cycles, c = flags below
   localparam int OP_WAIT_COUNT = 'h07;   // a = counter (0 st_, 1 rw_, 2 wr_, 3 mn_), b = beats
   localparam int OP_WAIT       = 'h08;   // a = clk cycles
@@ -270,6 +270,8 @@ module copper_dme_tb;
   int          lane_tiles;
   int          steady_from;
   int          resets_running;
+  int          reads_checked;
+  int          beats_checked [2];
 
   initial begin
     errors = 0;
@@ -279,6 +281,8 @@ module copper_dme_tb;
     steady_from = 0;
     restarts = 0;
     resets_running = 0;
+    reads_checked = 0;
+    beats_checked = '{0, 0};
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -296,10 +300,6 @@ module copper_dme_tb;
     u_rw.load({case_path, "rw.hex"});
     u_wr.load({case_path, "wr.hex"});
     u_mn.load({case_path, "mn.hex"});
-    u_st.skew = period * 0.1;
-    u_rw.skew = period * 0.1;
-    u_wr.skew = period * 0.1;
-    u_mn.skew = period * 0.1;
     u_axi.skew = period * 0.2;
   end
 
@@ -310,9 +310,15 @@ module copper_dme_tb;
     $error("%s", text);
   endtask
 
+  // The program runs a quarter period after clk edges, clear of every edge
   task automatic resume();
     @(posedge clk);
     #(period * 0.25);
+  endtask
+
+  // Long waits look at the testbench every few cycles, which keeps the run fast
+  task automatic pause_cycles(input int cycles);
+    #(period * cycles);
   endtask
 
   task automatic reset_pulse(input int domains, input int length, input int flags);
@@ -382,6 +388,8 @@ module copper_dme_tb;
   endfunction
 
   task automatic start_segment(input int index);
+    beats_checked[0] += u_wr.received;
+    beats_checked[1] += u_mn.received;
     restarts++;
     u_wr.start(segment_word(index, 4), segment_word(index, 5), index);
     u_mn.start(segment_word(index, 6), segment_word(index, 7), index);
@@ -391,8 +399,15 @@ module copper_dme_tb;
              segment_word(index, 1), segment_word(index, 3), segment_word(index, 5), segment_word(index, 7));
   endtask
 
-  function automatic bit segment_done();
-    return u_st.sent >= u_st.count && u_rw.sent >= u_rw.count && u_wr.done() && u_mn.done();
+  function automatic string progress();
+    return $sformatf("st_ %0d of %0d sent, rw_ %0d of %0d sent, wr_ %0d of %0d and mn_ %0d of %0d seen",
+                     u_st.sent, u_st.count, u_rw.sent, u_rw.count, u_wr.received, u_wr.count,
+                     u_mn.received, u_mn.count);
+  endfunction
+
+  // The sources are done at the end of the segment or at their hold, the sinks when they have seen the beats
+  function automatic bit segment_done(input int wr_beats, input int mn_beats);
+    return u_st.done() && u_rw.done() && u_wr.received >= wr_beats && u_mn.received >= mn_beats;
   endfunction
 
   task automatic report_figures();
@@ -421,13 +436,10 @@ module copper_dme_tb;
   endtask
 
   // WATCHDOG
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (cycle >= watchdog_cycles) begin
-        fail($sformatf("watchdog after %0d clk cycles", cycle));
-        $finish;
-      end
+  always @(posedge clk) begin
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d clk cycles: %s", cycle, progress()));
+      $finish;
     end
   end
 
@@ -461,6 +473,7 @@ module copper_dme_tb;
 
         OP_READ: begin
           read_register(word_a[11:0], value, aborted);
+          reads_checked += !aborted;
           if (!aborted && (value & word_c) != (word_b & word_c)) begin
             fail($sformatf("register %h read %h, expected %h under mask %h", word_a[11:0], value, word_b, word_c));
           end
@@ -470,7 +483,7 @@ module copper_dme_tb;
           limit = cycle + 400000;
           read_register(word_a[11:0], value, aborted);
           while ((value & word_c) != (word_b & word_c) && cycle < limit) begin
-            repeat (8) resume();
+            pause_cycles(16);
             read_register(word_a[11:0], value, aborted);
           end
           if ((value & word_c) != (word_b & word_c)) begin
@@ -484,13 +497,11 @@ module copper_dme_tb;
 
         OP_WAIT_DONE: begin
           limit = cycle + ((word_a == 0) ? 2000000 : word_a);
-          while (!segment_done() && cycle < limit) begin
-            resume();
+          while (!segment_done(word_b, word_c) && cycle < limit) begin
+            pause_cycles(64);
           end
-          if (!segment_done()) begin
-            fail($sformatf("segment not done: st_ %0d of %0d, rw_ %0d of %0d, wr_ %0d of %0d, mn_ %0d of %0d sent or seen",
-                           u_st.sent, u_st.count, u_rw.sent, u_rw.count, u_wr.received, u_wr.count,
-                           u_mn.received, u_mn.count));
+          if (!segment_done(word_b, word_c)) begin
+            fail({"segment not done: ", progress()});
           end
         end
 
@@ -516,12 +527,12 @@ module copper_dme_tb;
               fail($sformatf("counter %0d never reached %0d", word_a, word_b));
               break;
             end
-            resume();
+            pause_cycles(16);
           end
         end
 
         OP_WAIT: begin
-          repeat (word_a) resume();
+          pause_cycles(word_a);
         end
 
         OP_MODE: begin
@@ -587,7 +598,11 @@ module copper_dme_tb;
       pc = pc + 4;
     end
 
-    repeat (2000) resume();
+    pause_cycles(2000);
+    $display("INFO checked %0d wr_ beats, %0d mn_ beats and %0d register reads in %0d clk cycles",
+             beats_checked[0] + u_wr.received, beats_checked[1] + u_mn.received, reads_checked, cycle);
+    $display("INFO wr_ refused %0d offered beats, mn_ refused %0d, the comparator held mn_ready %0d cycles",
+             u_wr.stalled, u_mn.stalled, u_mn.gated);
     errors = errors + u_monitor.errors + u_wr.errors + u_mn.errors;
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -110,11 +110,10 @@ module dme_tb_monitor (
     response_due = 1'b0;
   end
 
-  initial forever begin
+  always @(posedge clk) begin
     bit in_reset;
     bit reset_near;
     bit alive;
-    @(posedge clk);
     in_reset = clk_history[2] == 1'b0;
     reset_near = clk_history[2:1] != 2'b11;
     if (in_reset) begin

@@ -17,9 +17,10 @@ module dme_tb_sink #(
   int                received;
   int                mode;              // 0 ready, 1 random, 2 comparator, 3 comparator and random
   int                stall_left;
-  real               skew;
   int                errors;
   int                segment;
+  longint            stalled;           // cycles with a beat offered and refused
+  longint            gated;             // cycles the comparator held the port
 
   initial begin
     ready = 1'b0;
@@ -28,9 +29,10 @@ module dme_tb_sink #(
     received = 0;
     mode = 0;
     stall_left = 0;
-    skew = 1.0;
     errors = 0;
     segment = 0;
+    stalled = 0;
+    gated = 0;
   end
 
   task automatic load(input string path);
@@ -70,32 +72,32 @@ module dme_tb_sink #(
     if ((mode == 2 || mode == 3) && received < count) begin
       if (gate_count < int'(expected[base + received][WIDTH+31:WIDTH])) begin
         answer = 1'b0;
+        gated++;
       end
     end
     return answer;
   endfunction
 
   // CHECK
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (valid === 1'b1 && ready) begin
-        if (received >= count) begin
-          $display("BENCH FAIL %sdata: beat %0d of segment %0d is beyond the %0d expected, got %h",
-                   PORT, received, segment, count, beat);
-          errors++;
-          $error("unexpected beat on %s", PORT);
-        end else if (beat !== expected[base + received][WIDTH-1:0]) begin
-          $display("BENCH FAIL %sdata: beat %0d of segment %0d, expected %h, got %h",
-                   PORT, received, segment, expected[base + received][WIDTH-1:0], beat);
-          errors++;
-          $error("mismatch on %s", PORT);
-        end
-        received++;
+  always @(posedge clk) begin
+    if (valid === 1'b1 && ready) begin
+      if (received >= count) begin
+        $display("BENCH FAIL %sdata: beat %0d of segment %0d is beyond the %0d expected, got %h",
+                 PORT, received, segment, count, beat);
+        errors++;
+        $error("unexpected beat on %s", PORT);
+      end else if (beat !== expected[base + received][WIDTH-1:0]) begin
+        $display("BENCH FAIL %sdata: beat %0d of segment %0d, expected %h, got %h",
+                 PORT, received, segment, expected[base + received][WIDTH-1:0], beat);
+        errors++;
+        $error("mismatch on %s", PORT);
       end
-      #(skew);
-      ready = next_ready();
+      received++;
     end
+    if (valid === 1'b1 && !ready) begin
+      stalled++;
+    end
+    ready <= next_ready();
   end
 
 endmodule

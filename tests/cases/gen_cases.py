@@ -121,6 +121,8 @@ class Case:
     def pause(self):
         where = {stream: self.segment_beats(stream) for stream in ("st", "rw")}
         kind, target = self.pending
+        if kind == "none":
+            return
         if kind == "segment":
             target["st_hold"] = where["st"]
             target["rw_hold"] = where["rw"]
@@ -163,8 +165,13 @@ class Case:
         self.go()
 
     def drain(self):
-        """Wait for every expected output and for the last raw shift, then check the counters."""
-        self.op("WAIT_DONE", 0, comment="all beats sent and seen")
+        """Wait for every expected output and for the last raw shift, then check the counters. Beats sent
+        after this wait for the next go()."""
+        self.pause()
+        segment = self.block.segment
+        wr = sum(1 for entry in self.block.wr_beats if entry[0] == segment)
+        mn = sum(1 for entry in self.block.mn_beats if entry[0] == segment)
+        self.op("WAIT_DONE", 0, wr, mn, comment="beats sent, %d wr_ and %d mn_ beats seen" % (wr, mn))
         self.poll("TILE_COUNT", self.block.tile_count)
         self.poll("STATUS", 1, 0xF)
         self.block.idle()
@@ -368,7 +375,7 @@ def case_reset_clk():
     case.irq()
 
     # long reset in phase 1 in the middle of warp window W(6, 0); reads answer reset values, the write waits
-    case.wait_count("rw", last_frame + 400 + 90)
+    case.wait_count("rw", last_frame + 200 + 90)
     case.reset("clk", 40, phase=1, background=True)
     case.wait(12)
     case.read("STATUS", 0)
@@ -404,6 +411,7 @@ def case_reset_both():
 
     # overlapping: clk first, cfg_clk a few cycles later, clk released first
     case.send(frames(scene, range(8, 10), lane))
+    case.go()
     case.wait_count("st", case.segment_beats("st") - 128 - 30)
     case.reset("clk", 12, phase=0, background=True)
     case.reset("cfg", 16, phase=0, delay=2)
@@ -473,7 +481,7 @@ def case_reset_phases():
 
         # the reset lands in a configuration write, at a cycle that moves with the step
         value += 1
-        cycles = 4 if domain == "clk" else 8
+        cycles = (4 if domain == "clk" else 8) + (step // 4) % 2
         case.reset(domain, cycles, phase=phase, background=True, offset=20 + 5 * step, delay=step,
                    in_model=False)
         case.op("WRITE", ADDRESS["SWEEPS"] | (0xF << 16), value, comment="write SWEEPS %d into the reset" % value)
@@ -598,6 +606,8 @@ def case_tiles():
     stripes = np.tile(np.where(np.arange(32) % 4 < 2, 200, 40), (32, 1))
     window = np.tile(np.where(np.arange(40) % 4 < 2, 200, 40), (40, 1))
     scene.custom[(3, 2)] = (np.roll(stripes, 1, axis=1), window)
+    cross = model.tile_transform(*scene.custom[(3, 2)]).cross
+    require(int(np.sum((np.asarray(cross[0]) == 0) & (np.asarray(cross[1]) == 0))) > 900, "zero bins")
 
     # peaks at x = 31 or 0, or y = 31 or 0, of the surface
     corners = {(1, 1): (-1.3, 5.2), (1, 2): (0.2, -1.4), (2, 2): (-1.2, -1.3), (2, 3): (0.3, 0.4),
@@ -635,7 +645,7 @@ def case_uniform():
     return case
 
 
-def case_control():
+def case_control(in_flight=True):
     """Register map, counter clear, and configuration written while tiles are in flight."""
     lane = 3
     case = Case("control", 1300000)
@@ -670,10 +680,11 @@ def case_control():
     case.send(scan_tile(scene, 3, 0) + correlation_window(scene, 3, 0) + warp_window(scene, 0, 0))
     case.send(scan_tile(scene, 3, 1) + correlation_window(scene, 3, 1) + warp_window(scene, 0, 1))
     case.poll("TILE_COUNT", case.block.tile_count - 1)
-    case.write("MAG_FLOOR", floor)
-    case.write("SWEEPS", 3)
-    case.write("LAMBDA", 2800)
-    case.write("QUALITY_MIN", 600)
+    if in_flight:
+        case.write("MAG_FLOOR", floor)
+        case.write("SWEEPS", 3)
+        case.write("LAMBDA", 2800)
+        case.write("QUALITY_MIN", 600)
     case.send(scan_tile(scene, 3, 2) + correlation_window(scene, 3, 2) + warp_window(scene, 0, 2))
     case.send(frames(scene, range(4, 7), lane))
     case.drain()
@@ -684,6 +695,10 @@ def case_control():
     case.read("DROP_COUNT", 0)
     case.read("CLAMP_COUNT", 0)
     case.read("CTRL", 0)
+    if in_flight:
+        unchanged = case_control(False).block.mn_beats
+        require(unchanged[:lane] == case.block.mn_beats[:lane], "fits before the writes")
+        require(unchanged[lane:2 * lane] != case.block.mn_beats[lane:2 * lane], "fits after the writes")
     return case
 
 
