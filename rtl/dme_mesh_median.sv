@@ -150,6 +150,7 @@ module dme_mesh_median (
   logic [4:0] engine_column;
   logic       engine_last;
   logic       shift;
+  logic       order_valid;
 
   // The next shift waits for the rank select of the last median, whose value is picked from the
   // window in the cycle of the shift.
@@ -277,7 +278,6 @@ module dme_mesh_median (
   logic [8:0]       engine_ok;
   logic [35:0]      order_le;
   logic [8:0]       order_ok;
-  logic             order_valid;
   logic [1:0]       order_row;
   logic             order_dy;
   logic [4:0]       order_column;

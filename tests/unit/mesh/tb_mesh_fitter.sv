@@ -291,6 +291,11 @@ module tb_mesh_fitter #(
           shadow_valid[3'(row_start_row - 10'd2)] = 1'b0;
           @(negedge clk);
           row_start = 1'b0;
+          if (!last_row_start_valid || last_row_start != row_start_row || !fit_busy) begin
+            $error("row start %0d not taken: last %0d/%0d, fit_busy %0d", row_start_row, last_row_start_valid,
+                   last_row_start, fit_busy);
+            errors++;
+          end
         end
         64'h4: begin
           @(negedge clk);
