@@ -15,7 +15,7 @@ module copper_dme_tb;
   localparam int OP_HOLD       = 'h0A;   // a = stream (0 st_, 1 rw_), b = beat, all ones releases
   localparam int OP_MEASURE    = 'h0B;   // a = lane tiles, b = tiles before steady state
   localparam int OP_IRQ        = 'h0C;   // a = expected level
-  localparam int OP_WRITE_READ = 'h0D;   // a = address, b = new value, c = old value
+  localparam int OP_WRITE_READ = 'h0D;   // a = address | read delay in cfg_clk cycles << 20, b = new, c = old
   localparam int OP_WATCHDOG   = 'h0E;   // a = clk cycles for the whole run
   localparam int OP_WAIT_RESET = 'h0F;   // waits for a reset started in the background
   localparam int OP_FIGURES    = 'h10;
@@ -561,8 +561,11 @@ module copper_dme_tb;
         OP_WRITE_READ: begin
           logic [31:0] seen;
           fork
-            write_register(word_a, word_b);
-            read_register(word_a[11:0], seen, aborted);
+            write_register(word_a[11:0], word_b);
+            begin
+              #(period * 2 * word_a[23:20]);
+              read_register(word_a[11:0], seen, aborted);
+            end
           join
           if (u_axi.read_edge <= u_axi.write_edge) begin
             value = word_c;

@@ -72,10 +72,12 @@ class Case:
         address = ADDRESS[register]
         self.op("POLL", address, value, mask, comment="poll %s for %#x" % (register, value))
 
-    def write_read(self, register, value):
+    def write_read(self, register, value, delay=0):
+        """A write and a read of one register, the read started delay cfg_clk cycles after the write."""
         address = ADDRESS[register]
         old = self.block.read(address)
-        self.op("WRITE_READ", address, value, old, comment="write %s beside a read" % register)
+        self.op("WRITE_READ", address | (delay << 20), value, old,
+                comment="write %s, read it %d cycles later" % (register, delay))
         self.block.write(address, value)
 
     def irq(self):
@@ -667,9 +669,13 @@ def case_control(in_flight=True):
     case.read("LANE_TILES", 32)
     case.write("LAMBDA", 0xFFFFF800, strobe=0x1)
     case.read("LAMBDA", 0x800)
+    case.op("AXI_DELAYS", 0)
+    for delay in range(4):
+        case.write_read("OUTLIER_MAX", 600 + delay, delay)
+    case.op("AXI_DELAYS", 1)
     case.write_read("LAMBDA", 1024)
-    case.write_read("OUTLIER_MAX", 640)
-    case.write_read("OUTLIER_MAX", 512)
+    case.write_read("OUTLIER_MAX", 640, 1)
+    case.write_read("OUTLIER_MAX", 512, 2)
 
     case.start({"LANE_TILES": lane, "SWEEPS": 20})
     case.send(frames(scene, range(0, 3), lane))
