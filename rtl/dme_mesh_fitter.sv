@@ -90,12 +90,17 @@ module dme_mesh_fitter #(
 
   assign new_row = !slot_used[rs_row[2:0]] || (slot_row[rs_row[2:0]] != rs_row);
 
-  // A row start completes the slot of the previous row start, as that row has ended.
+  // A row is complete once a later row has started and the peak fitter has written the row's last raw shift.
+  // Marking it at the row start itself would miss a row whose only tile is still in the peak fitter.
+  logic       pending;
+  logic [9:0] pending_row;
+  logic [9:0] ended_row;
   logic [2:0] ended_slot;
   logic       row_ends;
 
-  assign ended_slot = last_row_start[2:0];
-  assign row_ends = row_start && last_row_start_valid && slot_used[ended_slot] && (slot_row[ended_slot] == last_row_start);
+  assign ended_row = pending_row - 10'd1;
+  assign ended_slot = ended_row[2:0];
+  assign row_ends = pending && !pf_busy && slot_used[ended_slot] && (slot_row[ended_slot] == ended_row) && !slot_complete[ended_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,8 +126,6 @@ module dme_mesh_fitter #(
   end
 
   // ROW STARTS
-  logic       pending;
-  logic [9:0] pending_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,7 +149,7 @@ module dme_mesh_fitter #(
 
   assign commit_distance = pending_row - 10'd2 - mn_oldest_row;
   assign defer = (mn_waiting >= 3'd5) || ((mn_waiting != 3'd0) && ((commit_distance == 10'd0) || (commit_distance > 10'd4)));
-  assign fit_start = (state == IDLE) && pending && !pf_busy && !defer;
+  assign fit_start = (state == IDLE) && pending && !pf_busy && !defer && !row_ends;
 
   always_comb begin
     window_valid = 1'b1;
