@@ -618,6 +618,13 @@ def case_tiles():
     for (row, col) in corners:
         px, py = peak_position(scene, row, col)
         require(px in (0, 31) or py in (0, 31), "peak of tile %d,%d at %d,%d" % (row, col, px, py))
+
+    # and one place in from the edges
+    inner = {(5, 1): (-2.3, 1.2), (5, 3): (1.2, -2.4), (6, 1): (1.3, 0.7), (6, 3): (-1.8, -1.7)}
+    scene.shifts.update(inner)
+    for (row, col) in inner:
+        px, py = peak_position(scene, row, col)
+        require(px in (1, 30) or py in (1, 30), "peak of tile %d,%d at %d,%d" % (row, col, px, py))
     require(raw_shift_of(scene, 2, 1)[2] == 0, "flat tile has quality 0")
 
     case.power_on()
