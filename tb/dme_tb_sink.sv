@@ -21,6 +21,7 @@ module dme_tb_sink #(
   int                segment;
   longint            stalled;           // cycles with a beat offered and refused
   longint            gated;             // cycles the comparator held the port
+  bit                armed;             // ready stays low until the first segment, after reset has acted
 
   initial begin
     ready = 1'b0;
@@ -33,6 +34,7 @@ module dme_tb_sink #(
     segment = 0;
     stalled = 0;
     gated = 0;
+    armed = 1'b0;
   end
 
   task automatic load(input string path);
@@ -44,6 +46,7 @@ module dme_tb_sink #(
     count = number;
     received = 0;
     segment = index;
+    armed = 1'b1;
   endtask
 
   task automatic set_mode(input int value);
@@ -97,7 +100,7 @@ module dme_tb_sink #(
     if (valid === 1'b1 && !ready) begin
       stalled++;
     end
-    ready <= next_ready();
+    ready <= armed && next_ready();
   end
 
 endmodule
