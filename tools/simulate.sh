@@ -1,0 +1,19 @@
+#!/bin/sh
+# Usage: tools/simulate.sh TOP SEED FILELIST [NAME=VALUE ...] [+PLUSARG ...] [FILE ...]
+set -e
+top=$1
+seed=$2
+list=$3
+shift 3
+
+words=""
+for word in "$@"; do
+  case $word in
+    +*) words="$words $word" ;;
+    *=*) words="$words -G $word" ;;
+    *) words="$words $word" ;;
+  esac
+done
+
+# The kit's SRAM models need FUNCTIONAL; benches without a timescale run in nanoseconds.
+exec poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f "$list" --top "$top" --seed "$seed" $words
