@@ -22,8 +22,7 @@ for seed in ${@:-1}; do
   counts=$(echo "$info" | sed -n 's/tile vectors: \([0-9]*\) scans \([0-9]*\) windows \([0-9]*\) tiles \([0-9]*\) drops \([0-9]*\) rows/+scans=\1 +windows=\2 +tiles=\3 +drops=\4 +rows=\5/p')
   "$out/obj/Vtb_engine" +vectors="$out" $counts | tee "$out/verilator_$seed.log" || status=1
   grep -q " 0 errors" "$out/verilator_$seed.log" || status=1
-  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f "$out/files.f" --top tb_engine --seed "$seed" \
-    +vectors="$out" $counts | tee "$out/poppy_$seed.log" || status=1
-  grep -q " 0 errors" "$out/poppy_$seed.log" || status=1
+  "$root/tools/simulate.sh" tb_engine "$seed" "$out/files.f" +vectors="$out" $counts | tee "$out/sim_$seed.log" || status=1
+  grep -q " 0 errors" "$out/sim_$seed.log" || status=1
 done
 exit $status

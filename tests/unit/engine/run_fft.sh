@@ -17,7 +17,7 @@ for seed in ${@:-1}; do
   grep -q "0 mismatches" "$out/verilator_$seed.log" || status=1
   echo "-f $out/files.f" > /dev/null
   printf '%s\n' $files > "$out/files.f"
-  (cd "$out" && poppy sim -f "$out/files.f" --top tb_fft32 --seed "$seed" +vectors="$out" +cycles="$cycles" +outputs="$outputs") | tee "$out/poppy_$seed.log" || status=1
-  grep -q "0 mismatches" "$out/poppy_$seed.log" || status=1
+  (cd "$out" && "$root/tools/simulate.sh" tb_fft32 "$seed" "$out/files.f" +vectors="$out" +cycles="$cycles" +outputs="$outputs") | tee "$out/sim_$seed.log" || status=1
+  grep -q "0 mismatches" "$out/sim_$seed.log" || status=1
 done
 exit $status

@@ -37,8 +37,8 @@ if [ -z "$NO_SIM" ]; then
   for n in $units; do
     for scene in $scenes; do
       log="$out/sim_${n}_$scene-$seed.log"
-      poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f tests/unit/mesh/mesh.f $models --top tb_mesh_fitter \
-        -G N_UNITS="$n" --seed "$seed" +vectors="$out/vectors/$scene-$seed" > "$log" 2>&1 || true
+      tools/simulate.sh tb_mesh_fitter "$seed" tests/unit/mesh/mesh.f N_UNITS="$n" +vectors="$out/vectors/$scene-$seed" \
+        $models > "$log" 2>&1 || true
       if grep -q "^PASS" "$log"; then
         echo "sim N=$n $scene seed $seed: $(grep RESULT "$log")"
       else

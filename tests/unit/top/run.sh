@@ -16,6 +16,5 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 "$out/verilator/Vtb_$name" +verilator+seed+"$seed" | tee "$out/verilator_run.log"
 grep -q "^PASS" "$out/verilator_run.log"
 
-poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f "tests/unit/top/$name.f" $models --top "tb_$name" --seed "$seed" \
-  | tee "$out/sim_run.log"
+tools/simulate.sh "tb_$name" "$seed" "tests/unit/top/$name.f" $models | tee "$out/sim_run.log"
 grep -q "^PASS" "$out/sim_run.log"
