@@ -1,6 +1,6 @@
 // Copper-DME distortion mesh estimator, one camera lane.
 module copper_dme #(
-  parameter int N_MESH_UNITS = 2
+  parameter int N_MESH_UNITS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -656,11 +656,11 @@ module dme_engine (
       end
     end
 
-    assert property (@(posedge gclk) disable iff (!rst_n) !(bank_read[b] && bank_direct[b]))
+    assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) !(bank_read[b] && bank_direct[b]))
       else $error("word write to spectrum bank %0d while it is read", b);
 
     // A column result still queued when the inverse row pass reads its bank would be read stale
-    assert property (@(posedge gclk) disable iff (!rst_n)
+    assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
                      !(bank_read[b] && read_info[1].pass == PASS_INVERSE_ROWS && !queue_empty[b]))
       else $error("inverse row read of spectrum bank %0d ahead of a queued column write", b);
   end
@@ -768,12 +768,12 @@ module dme_engine (
   end
 
   // SCHEDULE CHECKS
-  assert property (@(posedge gclk) disable iff (!rst_n)
+  assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
                    (fft_out_valid && fft_out_pass == PASS_INVERSE_ROWS && out_count == 10'd1)
                    |-> (slot_timer >= 11'd32 && slot_timer < 11'd1056))
     else $error("inverse row results outside the write slots");
 
-  assert property (@(posedge gclk) disable iff (!rst_n)
+  assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
                    !(unit_valid && sample_valid && sample_pass != PASS_INVERSE_ROWS))
     else $error("FFT input claimed by two passes");
 

@@ -47,10 +47,10 @@ module dme_engine_queue #(
   end
 
   // OVERFLOW AND UNDERFLOW
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == (POINTER_WIDTH+1)'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == (POINTER_WIDTH+1)'(DEPTH)))
     else $error("spectrum write queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
     else $error("spectrum write queue read while empty");
 
 endmodule
