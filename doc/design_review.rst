@@ -50,8 +50,9 @@ First round
        neighbours (30, 5), (0, 5) across the wrap, and (31, 4), (31, 6), which
        arrive in bit-reversed order.
      - medium
-     - The peak fitter keeps column 0, the previous and the current column
-       of the surface (about 1,500 flops).
+     - The peak fitter takes the neighbours as the surface streams, from a
+       line of the last 32 samples and a copy of column 0 (1,024 flops
+       against the plan's 1,500 for three columns).
      - ``tiles`` (peaks at x or y = 0 and 31)
    * - R4
      - A toggle crossing fires or loses events when one domain is reset

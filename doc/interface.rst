@@ -325,9 +325,11 @@ rules, for ``st_`` and ``rw_`` alike:
   200 on ``rw_``) has arrived under one tag.
 - Beats beyond the full count with the same tag are discarded. The first of
   them sets the length error bit and counts one drop, however many follow.
+  The complete tile itself was handed on at its last counted beat and is
+  used.
 - A tag change before the full count drops the partial tile, sets the length
-  error bit and counts one drop. The beat with the new tag starts the next
-  tile.
+  error bit and counts one drop. The drop takes one cycle, then the beat with
+  the new tag starts the next tile in the same buffer.
 - A stream that stops mid-tile leaves the partial tile waiting. It is dropped
   only when the next tag arrives, and there is no time-out.
 
@@ -383,14 +385,22 @@ drop.
      - b1
      - no change
      - window used
-   * - ``st_`` tile of the wrong length
+   * - ``st_`` tile cut short by a new tag
      - b2
      - +1
      - tile dropped
-   * - ``rw_`` window of the wrong length
+   * - ``st_`` tile with surplus beats
+     - b2
+     - +1
+     - surplus dropped, tile used
+   * - ``rw_`` window cut short by a new tag
      - b3
      - +1
      - window dropped
+   * - ``rw_`` window with surplus beats
+     - b3
+     - +1
+     - surplus dropped, window used
    * - scan tile and window tags differ
      - b4
      - +1
@@ -445,7 +455,7 @@ write, with an OKAY response. Every response is OKAY. Fields not listed read
      - WO
      - 0
      - bit 0 CLEAR_COUNTERS: writing 1 clears TILE_COUNT, CLAMP_COUNT and
-       DROP_COUNT. Reads 0.
+       DROP_COUNT, writing 0 does nothing. Reads 0.
    * - 0x008
      - LANE_TILES
      - RW
@@ -528,7 +538,8 @@ AXI4-Lite transfers
 
 - A write needs AW and W together. ``axil_awready`` and ``axil_wready`` rise
   together, for one cycle, in the cycle after both valids are high and a
-  write is allowed. The write takes effect at that handshake edge.
+  write is allowed, so the handshake comes two cycles after the valids at the
+  earliest. The write takes effect at that handshake edge.
 - ``axil_bvalid`` rises in the cycle after the write handshake and stays high
   until ``axil_bready``.
 - ``axil_arready`` rises for one cycle in the cycle after ``axil_arvalid``.
@@ -536,20 +547,22 @@ AXI4-Lite transfers
   data rises in the next cycle and stays until ``axil_rready``.
 - One write and one read may be outstanding, and they are independent. A new
   AW and W are not taken while ``axil_bvalid`` is high, nor a new AR while
-  ``axil_rvalid`` is high.
+  ``axil_rvalid`` is high. The next write handshake can come two cycles after
+  the B handshake at the earliest.
 
 A write is allowed only while the ``clk`` domain is alive, as seen in
 ``cfg_clk``, and while no earlier configuration write is still being copied
-to ``clk``. After a write to LANE_TILES, LAMBDA, SWEEPS, QUALITY_MIN,
-OUTLIER_MAX or MAG_FLOOR the next write therefore waits a few cycles for the
-acknowledgement from ``clk``. Reads are always served while ``cfg_clk`` is out
-of reset.
+to ``clk``. The copy takes one ``clk`` cycle and the acknowledgement is back
+at the next ``cfg_clk`` edge, so in normal operation it never holds off a
+following write. Reads are always served while ``cfg_clk`` is out of reset.
 
 Configuration crossing
 ======================
 
-Each configuration write flips a toggle. The ``clk`` side sees the change,
-copies the whole configuration into its shadow and returns the toggle as the
+Each write to LANE_TILES, LAMBDA, SWEEPS, QUALITY_MIN, OUTLIER_MAX or
+MAG_FLOOR flips a toggle, also when the value is unchanged. The ``clk`` side
+sees the change, copies the whole configuration into its shadow at the first
+``clk`` edge after the write handshake, and returns the toggle as the
 acknowledgement. The ``clk`` units read the shadow only at their own start
 points, so a tile or fit never uses a mix of old and new values:
 
@@ -573,12 +586,23 @@ points, so a tile or fit never uses a mix of old and new values:
      - each tile start
      - LANE_TILES
 
-Error events are raised in ``clk`` as one toggle per ERRORS bit, and the
-``cfg_clk`` side sets the sticky bit when it sees a toggle change. Two events
-of one bit within two ``clk`` cycles may merge into one, which a sticky bit
-cannot tell apart. The counters live in ``clk`` and are copied to ``cfg_clk``
-every cycle, so a read returns a value at most a few cycles old. STATUS and
-ROW_STATUS are copied the same way.
+Error events are raised in ``clk`` as one toggle per ERRORS bit. A toggle
+flips at the ``clk`` edge after the event, or one edge later when it flipped
+at the edge before, so it changes at most every other ``clk`` edge and every
+value is seen in ``cfg_clk``. Events that meet a toggle that has just flipped
+merge into the next flip, which a sticky bit cannot tell apart. The ERRORS bit
+is set at the first ``cfg_clk`` edge after the flip and ``irq`` one
+``cfg_clk`` cycle later.
+
+The counters, STATUS and ROW_STATUS live in ``clk``. The ``cfg_clk`` side
+copies them at every ``cfg_clk`` edge, and a read samples the copy at its AR
+handshake.
+
+A CTRL write with bit 0 set, with its handshake at ``cfg_clk`` edge k, flips
+the clear toggle. The counters restart at the second ``clk`` edge after it
+(``cfg_clk`` edge k+1), counting the events of that cycle, so none is lost. A
+counter read with its AR handshake at edge k+1 or k+2 still returns the old
+value, and from edge k+3 on the cleared count.
 
 Meeting points
 ==============
@@ -647,6 +671,19 @@ outcome are fixed as follows. None of them loses data.
      - It is served. STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
        ROW_STATUS read their reset values, and the configuration registers
        and ERRORS read what they hold.
+   * - ``cfg_rst_n`` during a configuration write
+     - the reset
+     - After release the register and the ``clk`` shadow both hold the reset
+       value, whichever ``clk`` edge the reset met.
+   * - ``rst_n`` during a configuration write
+     - the write
+     - After release the shadow holds the written value, because it is
+       re-loaded from the register file in the first ``clk`` cycle.
+   * - CTRL clear and ``cfg_rst_n`` or ``rst_n``
+     - the reset
+     - A reset of either domain never clears the counters by itself through
+       the toggle, whatever its parity. A ``clk`` reset clears them as part
+       of the domain.
 
 Reset at the ports
 ==================

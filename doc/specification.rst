@@ -12,9 +12,11 @@ and relax a smooth mesh of shifts, and we then resample a second pass of the
 reference windows through that mesh. The warped reference and the mesh nodes
 go to the defect comparator.
 
-The block is one flat level, ``copper_dme``, in IHP SG13G2. It holds about
-35,000 placed cells (an estimate until synthesis) and twelve single-port SRAM
-macros. The base revision signs off at 128 MHz. Timing ECO rounds on the routed
+The block is one flat level, ``copper_dme``, in IHP SG13G2, with twelve
+single-port SRAM macros. The plan estimated 35,000 placed cells. Trial
+synthesis of the full RTL gives about 71,000 cells with one mesh node unit,
+so we set ``N_MESH_UNITS`` to 1, the nearest to the estimate (about 74,800
+cells at two units). The base revision signs off at 128 MHz. Timing ECO rounds on the routed
 base raise it to 133 MHz for the faster camera without an RTL change, so the
 RTL is pipelined for 7.52 ns from the start.
 
@@ -60,15 +62,16 @@ the ECO changes no RTL and the base revision must already keep up with it.
      - 6,144 cycles
      - 6 x 1,024 samples, one a cycle
    * - tile schedule with the drains
-     - 6,244 cycles
-     - drains of 36 and 64 cycles, measured, 156 cycles (2.4%) under budget
-   * - mesh fit, two units
-     - 3,456 cycles
-     - about 340 to prepare (median and start values), 96 x K = 3,072 sweep
-       cycles at K = 32, 36 to finish and commit, measured
+     - 6,246 cycles
+     - drains of 37 and 65 cycles, measured, 154 cycles (2.4%) under budget
+   * - mesh fit, one unit
+     - about 6,560 cycles
+     - about 375 to prepare (median and start values), 192 x K = 6,144 sweep
+       cycles at K = 32, 37 to finish and commit, measured
    * - warp, one tile
-     - at most 6,000 cycles
-     - 1,024 pixels, target 1,100 to 4,200 cycles
+     - at most 4,171 cycles
+     - 1,024 pixels at 1 to 4 window reads each, plus about 75, against a
+       limit of 6,000. Measured 1,333 on average and 1,416 at most
 
 The two throughput figures are measured by the testbench in steady state with
 every stream valid and every ready high:
@@ -83,12 +86,20 @@ every stream valid and every ready high:
 
 The mesh fit and the warp run beside the next row's tiles and never stall the
 transform engine. The warp of row R−3 can start only after the fit of frame R
-ends, so 32 warps at their limit end about 3,456 + 32 x 6,000 = 195,456
-cycles into the frame, about 12,000 cycles inside the row budget. The streams are lightly
-loaded. Per tile the frame store sends 128 beats on ``st_`` and 400 on ``rw_``
-(a correlation window and a warp window), which is 6.3% of 6,400 cycles on the
-busier stream, and the comparator takes 128 beats on ``wr_`` and one on
-``mn_``.
+ends, so 32 warps at the 6,000-cycle limit end about 6,560 + 32 x 6,000 =
+198,560 cycles into the frame, about 8,900 cycles inside the row budget. At
+their bound of 4,171 cycles they end after about 140,000 cycles.
+
+While the fit runs, the two warp buffers hold W(R−3, 0) and W(R−3, 1), and
+``rw_`` waits at W(R−3, 2) until the first warp ends, about 8,000 cycles into
+the frame. By then C(R, 2) has arrived, and the engine does not need C(R, 3)
+before its fourth tile, at about 18,700 cycles, so the correlation pass never
+waits on the warp pass.
+
+The streams are lightly loaded. Per tile the frame store sends 128 beats on
+``st_`` (256 cycles at one beat every two cycles) and 400 on ``rw_`` (a
+correlation window and a warp window, 6.4% of 6,246 cycles), and the
+comparator takes 128 beats on ``wr_`` and one on ``mn_``.
 
 Clocks, resets and modes
 ========================
@@ -263,30 +274,37 @@ bands stacked between the macro rows.
    scan spectrum times the conjugate reference spectrum and scales it to unit
    magnitude with a CORDIC, one bin a cycle, straight into the inverse row
    pass. A bin below the programmed floor gives 0.
-#. **Peak fitter** (``dme_peak_fitter``). It tracks the maximum of the
-   inverse column pass as it streams, keeps column 0, the previous column and
-   the current column of the real surface (about 1,500 flops) for the four
-   neighbours, fits a parabola in x and y, and writes one raw shift a tile to
-   RS. Its division overlaps the next tile.
+#. **Peak fitter** (``dme_peak_fitter``, ``dme_divider``). It tracks the
+   maximum of the inverse column pass as it streams. A line of the last 32
+   samples gives the west neighbour as the samples arrive and holds the whole
+   column at its end, and a frozen copy of column 0 gives the east neighbour
+   of a peak in column 31 (1,024 flops of surface in all). It then fits a
+   parabola in x and y with one restoring divider (9 cycles for each axis)
+   and writes the raw shift to RS 22 cycles after the last sample, while the
+   next tile's surface is already streaming.
 #. **Mesh fitter** (``dme_mesh_fitter``, ``dme_mesh_median``,
    ``dme_mesh_unit``). At the start of each frame it reads three rows of raw
    shifts, rejects low-quality shifts and outliers against the 3x3 median,
-   relaxes the mesh for K sweeps on ``N_MESH_UNITS`` units (2) and commits the
-   middle row to FM.
+   relaxes the mesh for K sweeps on ``N_MESH_UNITS`` node units and commits
+   the middle row to FM.
 #. **Backward warp** (``dme_warp``). During frame R it warps row R−3, whose
    mesh row and both neighbouring rows are final. It interpolates the
    displacement bilinearly from the four surrounding mesh nodes, clamps it to
    ±4 pixels, resamples the warp window bilinearly and sends 8 pixels a beat
-   on ``wr_``.
+   on ``wr_``. It makes one pixel a cycle as long as the window words it
+   needs are at hand, in four 64-bit word slots, and reads 1 to 4 words a
+   pixel.
 #. **Mesh-node reader** (``dme_mn_reader``). It reads each committed FM row and
    sends its nodes on ``mn_``, independently of ``wr_``.
 #. **Register file** (``dme_regfile``, ``dme_cfg_bridge``). The AXI4-Lite
    slave in ``cfg_clk``, with the configuration shadow, the error toggles and
    the counter copies that cross to and from ``clk``.
 
-``N_MESH_UNITS`` is the sizing parameter of the block. It can be 1 to 4 and
-is set to 2. The mesh node units hold their share of the three-row mesh state
-in registers and set most of the logic area.
+``N_MESH_UNITS`` is the sizing parameter of the block. It can be 1 to 4, and
+trial synthesis set it to 1. The mesh node units hold the three-row mesh state
+in registers (3,168 ring flops a unit at two units). The fitter takes about
+20,700 cells at one unit and 24,400 at two, and the transform engine with the
+normalizer about 28,800, which is where the plan's estimate fell short.
 
 Tile schedule
 -------------
@@ -294,9 +312,9 @@ Tile schedule
 One transform engine does six passes of 1,024 samples a tile. The sequencer
 issues one sample a cycle, passes 1 to 4 follow each other with no gap, and
 the next tile's scan rows follow the inverse columns with no gap. Two drains
-remain, 36 cycles before the inverse rows and 50 + L\ :sub:`N` cycles before
+remain, 37 cycles before the inverse rows and 51 + L\ :sub:`N` cycles before
 the inverse columns, where L\ :sub:`N` is the normalizer latency (14). A tile
-therefore takes 6,230 + L\ :sub:`N` = 6,244 cycles in steady state, as
+therefore takes 6,232 + L\ :sub:`N` = 6,246 cycles in steady state, as
 measured in the engine's unit testbench. A pairing drop between two tiles
 adds 2 cycles.
 
@@ -318,56 +336,57 @@ request is presented to a wrapper or a loader read port.
    * - scan rows
      - 0 to 1,023
      - ST word k at 1 + 4k
-     - 6 to 1,029
-     - 50 to 1,073
-     - words at 52 + 2i, S0 52 to 562, S1 564 to 1,074
+     - 7 to 1,030
+     - 51 to 1,074
+     - words at 53 + 2i, S0 53 to 563, S1 565 to 1,075
    * - reference rows
      - 1,024 to 2,047
      - RW at 1,025 + 32y + {0, 4, 12, 20, 28}
-     - 1,030 to 2,053
-     - 1,074 to 2,097
-     - words, S2 1,076 to 1,586, S3 1,588 to 2,098
+     - 1,031 to 2,054
+     - 1,075 to 2,098
+     - words, S2 1,077 to 1,587, S3 1,589 to 2,099
    * - scan columns
      - 2,048 to 3,071
      - 2,049 + 32P + y, S0 for y < 16, S1 above
-     - 2,054 to 3,077
-     - 2,098 to 3,121
-     - samples through the S0 and S1 queues, nominal 2,099 + 32P + Q
+     - 2,055 to 3,078
+     - 2,099 to 3,122
+     - samples through the S0 and S1 queues, nominal 2,100 + 32P + Q
    * - reference columns
      - 3,072 to 4,095
      - 3,073 + 32P + y on S2 and S3
-     - 3,078 to 4,101
-     - 3,122 to 4,145
-     - samples through the S2 and S3 queues, nominal 3,123 + 32P + Q
+     - 3,079 to 4,102
+     - 3,123 to 4,146
+     - samples through the S2 and S3 queues, nominal 3,124 + 32P + Q
    * - drain
-     - 4,096 to 4,131
+     - 4,096 to 4,132
      - none
      -
      -
-     - last S2 write 4,130, last S3 write 4,146
+     - last S2 write 4,131, last S3 write 4,147
    * - inverse rows
-     - 4,132 to 5,155
-     - 4,133 + 32ky + kx on S0 and S2 (ky even) or S1 and S3 (ky odd)
-     - 4,152 to 5,175, from the normalizer
-     - 4,196 to 5,219
-     - words at 4,198 + 2k into the write slots
+     - 4,133 to 5,156
+     - 4,134 + 32ky + kx on S0 and S2 (ky even) or S1 and S3 (ky odd)
+     - 4,154 to 5,177, from the normalizer
+     - 4,198 to 5,221
+     - words at 4,200 + 2k into the write slots
    * - inverse columns
-     - 5,220 to 6,243
-     - 5,221 + 32x + ky
-     - 5,226 to 6,249
-     - 5,270 to 6,293
-     - none, ``pf_valid`` 5,271 to 6,294
+     - 5,222 to 6,245
+     - 5,223 + 32x + ky
+     - 5,229 to 6,252
+     - 5,273 to 6,296
+     - none, ``pf_valid`` 5,274 to 6,297
 
 The latencies behind the table are one cycle from sequencer to request, three
-from request to ``rdata`` (the wrappers and the loader's read ports), two
-more to the FFT input, and 44 through the FFT. A column pass writes a sample
-50 cycles after its read request. With another normalizer latency every cycle
-from the inverse-row FFT input on moves by L\ :sub:`N` − 14. The inverse
-column pass starts in the cycle after the last inverse-row FFT output.
+from request to ``rdata`` (the wrappers and the loader's read ports), three
+more through the capture, select and FFT input registers, and 44 through the
+FFT. A column pass writes a sample 51 cycles after its read request. With
+another normalizer latency every cycle from the inverse-row FFT input on
+moves by L\ :sub:`N` − 14. The inverse column pass starts in the cycle after
+the last inverse-row FFT output.
 
 The engine releases its scan buffer in cycle 1,021 and its correlation-window
 buffer in cycle 2,045, the cycles of their last read requests. The stream of
-a tile's surface into the peak fitter ends in cycle 6,294, 50 cycles into the
+a tile's surface into the peak fitter ends in cycle 6,297, 51 cycles into the
 next tile.
 
 Spectrum banks
@@ -449,18 +468,19 @@ Column-pass write queues
 
 Each bank has an 8-entry queue of single-sample writes ({address, half,
 sample}, 41 bits). In a column pass a bank is read for 16 cycles of every 32.
-The nominal write of output Q of column P to the low bank falls 50 cycles
+The nominal write of output Q of column P to the low bank falls 51 + Q cycles
 after the column's first read request, which meets the read burst of column
-P+2 for Q = 14 and 15. Those two writes wait 16 cycles and retire in the first
-two idle cycles after the burst, and the high bank does the same for Q = 30
-and 31. The peak occupancy is therefore 2 entries on every bank, as measured.
+P+2 for Q = 13, 14 and 15. Those three writes wait and retire in the first
+three idle cycles after the burst, before the writes of column P+1 arrive, and
+the high bank does the same for Q = 29 to 31. The peak occupancy is therefore
+3 of the 8 entries on every bank, as measured.
 Each queue asserts that it never takes a write while holding 8 entries and
 is never popped while empty.
 
 The inverse row pass starts once the last S2 sample of the reference column
 pass has left the S2 queue. Its first 32 cycles read only S0 and S2, and the
-last 16 column samples, which all go to S3, are written by cycle 4,146, before
-S3 is first read in cycle 4,165. An assertion checks that the inverse row
+last 16 column samples, which all go to S3, are written by cycle 4,147, before
+S3 is first read in cycle 4,166. An assertion checks that the inverse row
 pass never reads a bank while its queue holds a write.
 
 Inverse-row write slots
@@ -478,10 +498,10 @@ every other cycle, into the pair that is idle, with no queue:
   row bitrev5(s − 32). Every one of them has already been read.
 - The address is {row[3:0], (τ mod 32) >> 1}, and each block has exactly 16
   writes.
-- The first write is at τ = 65 (slot 1, position 0) and the last at
-  τ = 1,087 (slot 32, S2 row 0). The engine records the first write's slot
-  (base) and position (pos0) and asserts that 32 ≤ τ < 1,056 for it, so any
-  normalizer latency from 0 to about 1,000 works.
+- The first write is at τ = 52 + L\ :sub:`N` = 66 (slot 1, position 1) and
+  the last at τ = 1,088 (slot 33, S3 row 16). The engine records the first
+  write's slot (base) and position (pos0) and asserts that 32 ≤ τ < 1,056 for
+  it, so any normalizer latency up to 1,003 works.
 
 The inverse column pass reads the word of (row ky, output position p) at
 slot = base + ky + carry and position pos = pos0 + p[4:1], where carry is
@@ -702,10 +722,11 @@ one node to its east neighbour, which closes in two cycles.
 The fit has three phases:
 
 - Prepare. A first pass reads the three rows column by column and forms the
-  six lower medians of a column in one rank-select unit, about 7 cycles a
-  column. A second pass reads the nearest accepted raw shift for each node and
-  loads the start values, 3 cycles a column. Together this takes about 340
-  cycles at L = 32, plus one for each RS write that meets a fit read.
+  six lower medians of a column in one rank-select unit, 8 cycles a column
+  for L + 1 columns. A second pass reads the nearest accepted raw shift for
+  each node and loads the start values, 3 cycles a column. Together this takes
+  about 375 cycles at L = 32, plus about one for each RS write that meets a
+  fit read.
 - Sweep. The six lines (three rows, two components) are spread over the
   ``N_MESH_UNITS`` units, each holding its lines' 32 mesh values and
   {accepted, d} in register rings. The rings rotate one column every STEP
@@ -721,30 +742,30 @@ The fit has three phases:
      - sweep cycles
      - finish
      - fit at L = 32, K = 32
-   * - 1
+   * - 1 (chosen)
      - 6
      - 192·K
      - 37
-     - 6,529
+     - 6,558 to 6,560
    * - 2
      - 3
      - 96·K
      - 36
-     - 3,456
+     - 3,485 to 3,487
    * - 3
      - 2
      - 64·K
      - 35
-     - 2,431
+     - 2,460 to 2,462
    * - 4
      - 3
      - 96·ceil(K/2)
      - 44
-     - 1,928
+     - 1,956 to 1,958
 
 The fit cycles are measured in the fitter's unit testbench from the cycle
 after the fit start to the fall of ``fit_busy``, and vary by a few cycles with
-RS collisions. K = 0 gives about 376. With four units two sweeps are in
+RS collisions. K = 0 gives about 412 at one unit. With four units two sweeps are in
 flight, the second trailing by four columns. The FM slot of the commit row is
 marked invalid at the end of Prepare and valid, with its row number, in the
 last Finish rotation, together with ROW_STATUS and the ``mn_`` reader's
@@ -1132,14 +1153,14 @@ Sizes and margins
      - value
      - derivation
    * - tile schedule against the tile budget
-     - 156 cycles
-     - 6,400 − 6,244
+     - 154 cycles
+     - 6,400 − 6,246
    * - 32 tiles against the row budget
      - 2,700 cycles
      - 207,500 − 204,800
    * - warp of a row against the row budget
-     - about 12,000 cycles
-     - 207,500 − 3,456 − 32 x 6,000
+     - about 8,900 cycles
+     - 207,500 − 6,560 − 32 x 6,000, at the warp's limit
    * - period step of the ECO
      - 0.29 ns
      - 7.8125 − 7.52 ns
