@@ -681,9 +681,9 @@ outcome are fixed as follows. None of them loses data.
        re-loaded from the register file in the first ``clk`` cycle.
    * - CTRL clear and ``cfg_rst_n`` or ``rst_n``
      - the reset
-     - A reset of either domain never clears the counters by itself through
-       the toggle, whatever its parity. A ``clk`` reset clears them as part
-       of the domain.
+     - A reset of either domain raises no clear through the toggle, whatever
+       state the toggle is in. A ``clk`` reset clears the counters with the
+       rest of its domain.
 
 Reset at the ports
 ==================
