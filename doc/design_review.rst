@@ -10,7 +10,10 @@ reference model found seven while its rules were worked through. Their fixes
 are part of *Copper-DME specification* and *Copper-DME interface*.
 
 The last column names the testbench run or flow run that covers each
-finding. Runs of the top-level testbench are named by their test case.
+finding. Runs of the top-level testbench are named by their test case. All
+ten of them pass in Verilator on the RTL with one mesh node unit. Write-queue
+overflow cannot be seen at the ports and is covered by assertions in the RTL
+instead.
 
 First round
 ===========
