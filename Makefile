@@ -1,0 +1,101 @@
+include tools/tools.mk
+
+BUILD ?= build/copper_dme
+RESULTS := $(abspath $(BUILD))
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/copper_dme_func.sdc constraints/copper_dme_shift.sdc
+SDC_FLOW := constraints/copper_dme_func.sdc
+SIGNOFF := signoff/copper_dme.toml
+
+# Repair works to the ECO period while sign-off reads the base period from the constraints.
+REPAIR_PERIOD_NS := 7.52
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+.PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# STAMPS
+# A stage runs again only when the content of its inputs or its settings changes: each stage depends on a
+# stamp that holds one hash of its inputs, and the stamp is rewritten only when that hash differs.
+STAMP_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) repair=$(REPAIR_PERIOD_NS)
+
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(STAMP_SETTINGS)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+LAYOUT_ENV = RESULTS=$(RESULTS) NETLIST=$(RESULTS)/synth.v SDC_FILE=$(abspath $(SDC_FLOW)) \
+             CLK_PERIOD_NS=$(REPAIR_PERIOD_NS)
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL) $(SDC_FLOW) tools/synth.tcl
+
+$(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS))
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/logs
+	CLK_PERIOD_NS=$(REPAIR_PERIOD_NS) $(call synthesize,$(RESULTS),$(SDC_FLOW),$(RTL)) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst" $(BUILD)/logs/synth.log
+
+synth: $(BUILD)/synth.v
+
+# LAYOUT STAGES
+# $(call layout_stage,NAME,SCRIPT,INPUT)
+define layout_stage
+$(BUILD)/stamps/$(1): $(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW) FORCE
+	$$(call content_stamp,$$@,$(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT_ENV) $$(call layout,flow/$(2).tcl,$(BUILD)/logs/$(1).log) \
+	  || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,2_1_scan,scan_swap,$(BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,2_2_pdn,pdn,$(BUILD)/2_1_scan.odb))
+$(eval $(call layout_stage,3_1_gplace,global_place,$(BUILD)/2_2_pdn.odb))
+$(eval $(call layout_stage,3_2_stitch,scan_stitch,$(BUILD)/3_1_gplace.odb))
+$(eval $(call layout_stage,3_3_place,place,$(BUILD)/3_2_stitch.odb))
+
+floorplan: $(BUILD)/1_floorplan.odb
+scan: $(BUILD)/2_1_scan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+gplace: $(BUILD)/3_1_gplace.odb
+stitch: $(BUILD)/3_2_stitch.odb
+place: $(BUILD)/3_3_place.odb
+
+# CHECKS
+# Equivalence of the placed netlist with the RTL, with scan held off.
+$(BUILD)/stamps/equiv: $(BUILD)/3_3_place.odb $(RTL) FORCE
+	$(call content_stamp,$@,$(BUILD)/3_3_place.v $(RTL) tools/equiv.sh)
+
+$(BUILD)/equiv/pass: $(BUILD)/stamps/equiv
+	@mkdir -p $(BUILD)/logs
+	$(call equivalence,$(BUILD)/equiv,$(RESULTS)/3_3_place.v,$(RESULTS),$(abspath $(RTL))) > $(BUILD)/logs/equiv.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/equiv.log; exit 1; }
+	@touch $@
+
+equiv: $(BUILD)/equiv/pass
+
+early: $(BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF) --early $(BUILD)/3_3_place.def
+
+check-floorplan: $(BUILD)/3_3_place.odb
+	FLOORPLAN_DEF=$(BUILD)/1_floorplan.def PLACED_DEF=$(BUILD)/3_3_place.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep -v INFO $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -v INFO $(BUILD)/logs/check_floorplan.log
+
+ci: place equiv early check-floorplan
+
+clean:
+	rm -rf $(BUILD)
