@@ -114,7 +114,9 @@ First round
      - Base repair works to 7.52 ns with sign-off at 7.8125 ns, placed WNS at
        7.52 ns at least 0 before freeze, failing endpoints at 7.52 ns
        recorded on the routed base.
-     - not yet covered
+     - placement of the layout flow, repaired and timed at 7.52 ns (WNS
+       0.00 ns, TNS 0.00 ns). The routed count and the ECO rounds are not
+       yet covered.
    * - R10
      - SRAM input hold is 1.05 ns at the slow corner against a flop
        clock-to-output of 0.38 ns, −0.73 ns on 788 inputs, about 1,500 delay

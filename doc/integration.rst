@@ -6,7 +6,7 @@ Copper-DME is a hard block of the inspection SoC, one for each 1,024-pixel
 lane of the line-scan camera. It takes scan tiles and reference windows from
 the frame store on its West edge, sends the warped reference and the mesh
 nodes to the defect comparator on its East edge, and is configured over
-AXI4-Lite on its North edge. The clock, reset and test pins sit at the centre
+AXI4-Lite on its North edge. The clock, reset and scan pins sit at the centre
 of the south edge.
 
 These notes give what the top must provide and may rely on. The port
@@ -16,8 +16,36 @@ behaviour is specified in *Copper-DME interface* and the block's design in
 Outline and layers
 ==================
 
-- The outline is a rectangle about 2,020 x 1,680 µm, 1.2:1 wide (an estimate
-  until the first synthesis fixes it).
+- The die is a rectangle of 2,394.24 x 2,003.40 µm, 1.2:1 wide, from the
+  synthesized area at 52% starting utilization.
+- The pins are placed by side:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 14 46 12 28
+
+     * - side
+       - ports
+       - count
+       - where
+     * - West
+       - ``st_``, ``rw_``
+       - 164
+       - y 130 to 281 µm, Metal3
+     * - East
+       - ``wr_``, ``mn_``
+       - 132
+       - y 1,268 to 1,873 µm, Metal3
+     * - North
+       - ``axil_``, ``irq``
+       - 113
+       - the central 320 µm, Metal2
+     * - South
+       - ``scan_in[7:0]``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
+         ``cfg_clk``, ``cfg_rst_n``, ``scan_out[7:0]``
+       - 22
+       - at the centre, in that order, 2.88 µm apart, Metal2
+
 - The block routes signals on Metal1 to Metal5 and its supply grid on Metal5
   and TopMetal1. The top must not route on those layers over the block.
 - TopMetal2 belongs to the top, over the block too. The block has no signal
@@ -52,7 +80,7 @@ synchronous path, so the two clocks must come from one source with their
 rising edges aligned. The top delivers ``cfg_clk`` as its own port, divided
 outside the block, and its rising edges at our ``cfg_clk`` pin must lie within
 50 ps of the coincident rising edges at our ``clk`` pin, at every corner. The
-two pins sit next to each other at the centre of the south edge, and the
+two pins sit 2.88 µm apart at the centre of the south edge, and the
 block's crossing paths are timed with these 50 ps added to the clock
 uncertainty. More skew at the pins comes straight off those paths.
 
@@ -194,20 +222,26 @@ There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
 In ``shift`` both are 1 and both clocks run at 25 MHz. Every flop is a scan
 flop. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops,
 no chain mixes the two clocks, and the chains of one domain are balanced in
-length. In shift, ``clk`` clocks chains 0 to 6 and ``cfg_clk`` clocks chain 7.
+length (2,642 to 2,644 flops on chains 0 to 6, 262 on chain 7). In shift,
+``clk`` clocks chains 0 to 6 and ``cfg_clk`` clocks chain 7, so a full load
+takes 2,644 shift cycles.
 
 Power
 =====
 
-The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps. They
-run the full height of the outline, over the macros too. Underneath, Metal5
-straps run horizontally over the whole core and cross the SRAM supply pins on
-Metal4.
+The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps,
+2.2 µm wide. Each net has a strap every 75.6 µm, VDD and VSS 37.8 µm apart,
+and they run the full height of the core, over the macros too. Underneath,
+Metal5 straps run horizontally over the whole core and cross the SRAM supply
+pins on Metal4.
 
-The top connects from TopMetal2. It runs horizontal TopMetal2 rails for VDD
-and VSS across the block at a pitch of 200 µm and drops a TopVia2 at every
-crossing with a strap of the same net. These crossings are the block's supply
-sources, and its IR drop is computed with a source at each one.
+The top connects from TopMetal2. It runs horizontal TopMetal2 rails across
+the block, 151.2 µm apart for each net with VDD and VSS alternating every
+75.6 µm, and drops a TopVia2 at every crossing with a strap of the same net.
+These crossings are the block's supply sources (416 for VDD and 403 for VSS
+over the present outline), and its IR drop is computed with a source at each
+one. A top that uses another rail pitch must tell us, because the block's IR
+figure holds only for these sources.
 
 Static IR drop is limited to 3% of the supply on each rail, and the drops of
 the top and of this block add. The block takes 2% (24 mV at 1.2 V) from the

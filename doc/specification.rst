@@ -263,8 +263,9 @@ Modes
 ``test_mode`` bypasses both reset synchronisers, so reset is controlled from
 the ports, and opens every clock gate. There is no other mode. Every flop is a
 scan flop. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Chains 0 to 6 hold ``clk`` flops and chain 7 holds the ``cfg_clk`` flops, no
-chain mixes clocks, and the chains of one domain are balanced in length. The
+Chains 0 to 6 hold the ``clk`` flops, 2,642 to 2,644 each, and chain 7
+holds the 262 ``cfg_clk`` flops. No chain mixes clocks, and the chains of one
+domain are balanced in length. The
 scan ports stand in the RTL with ``scan_out`` tied low and are stitched by
 location after the first global placement.
 
@@ -940,12 +941,13 @@ read path gains the same 0.8 ns. This saves about 1,500 hold buffers.
 Floorplan
 =========
 
-The figures below rest on the plan's estimate of 0.8 mm² of standard cells.
-The outline follows from the first synthesis.
+The outline follows from the synthesized area. The figures below come from
+the floorplan of the full RTL at one mesh node unit, before the scan flops are
+swapped in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 36 22 42
 
    * - size
      - value
@@ -953,110 +955,140 @@ The outline follows from the first synthesis.
    * - macro area
      - 0.965 mm²
      - 8 x 784.48 x 118.78 + 596.48 x 118.78 + 3 x 416.64 x 118.78 µm²
+   * - cell area
+     - 1.476 mm²
+     - synthesis, against the plan's estimate of 0.8 mm²
    * - core area
-     - about 3.4 mm²
-     - (0.965 + 0.8) mm² at 52% starting utilization
+     - 4.70 mm²
+     - (1.476 + 0.965) mm² at 52% starting utilization (51.9% after
+       snapping to sites and rows)
    * - core outline
-     - about 2,020 x 1,680 µm
-     - 1.2:1 wide
+     - 2,374.08 x 1,980.72 µm
+     - 1.2:1 wide, width in pairs of 0.48 µm sites, height in 3.78 µm rows
+   * - die outline
+     - 2,394.24 x 2,003.40 µm
+     - a margin of 21 sites (10.08 µm) at the sides and 3 rows (11.34 µm)
+       at the ends
    * - widest macro row
-     - 1,929 µm
-     - 2 x 784.48 µm plus the 360 µm gap, 45 µm left at each side
+     - 1,969 µm
+     - 2 x 784.48 µm, the 360 µm gap and two halos, 405 µm inside the core
+       width
    * - height left to the bands
-     - about 950 µm
-     - 1,680 − 6 x 118.78 − 2 x 10 µm spacers
+     - 1,248.04 µm
+     - 1,980.72 − 6 x 118.78 − 2 x 10 µm spacers
 
 Macro rows
 ----------
 
 The SRAMs keep orientation R0 or MX, because their supplies run upright on
 Metal4 and need Metal5 straps across them. All their pins lie on one long
-edge, so each macro faces the band that uses it. Metal1 to Metal4 are blocked
-over a macro, so signals cross a macro row only through its gaps. Six macro
-rows bound three logic bands:
+edge, so each macro faces the band that uses it (MX turns the pin edge north,
+R0 keeps it south). Metal1 to Metal4 are blocked over a macro, so signals
+cross a macro row only through its gap and its free ends. Six macro rows
+bound three logic bands:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 16 14 36
 
-   * - rows, south to north
+   * - row, south to north
      - orientation
      - faces
+     - y (µm)
    * - RW0, RW1 at the south edge
      - MX
      - band A
-   * - ST0, ST1 (lower), back to back with
+     - 11.34 to 130.12
+   * - ST0, ST1, back to back with S0, S1
      - R0
      - band A
-   * - S0, S1 (upper)
+     - 281.32 to 400.10
+   * - S0, S1
      - MX
      - band B
-   * - S2, S3 (lower), back to back with
+     - 410.10 to 528.88
+   * - S2, S3, back to back with RS, FM
      - R0
      - band B
-   * - RS, FM (upper)
+     - 1,020.28 to 1,139.06
+   * - RS, FM
      - MX
      - band C
+     - 1,149.06 to 1,267.84
    * - WW0, WW1 at the north edge
      - R0
      - band C
+     - 1,873.28 to 1,992.06
 
-The two macros of each row sit either side of a central gap of about 360 µm,
-aligned through all six rows, which carries the north-south wiring and the
-clock trunks. Back-to-back macros keep a 10 µm blocked spacer, and every macro
-has a 20 µm halo.
+The first macro of each row lies west of a central gap of 360 µm (x 1,016.8
+to 1,377.1), the second east of it, so the gap is aligned through all six
+rows and carries the north-south wiring and the clock trunks. Back-to-back
+macros keep a 10 µm blocked spacer, and every macro has a 20 µm halo, inside
+which the cell rows stop.
 
 Bands
 -----
 
-Band heights follow each band's synthesized area at one density. With today's
-estimate, and the halos counted inside the 950 µm, they are:
+The band heights share out the 1,248 µm left by the macro rows so that every
+band is filled to one density. A band also owns the free ends and the gap of
+the macro rows that face it. At 1.476 mm² of cells the density is 42.7% in
+every band.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 10 14 16 60
 
    * - band
      - height
+     - cells
      - contents
    * - A
-     - about 140 µm
+     - 151.20 µm
+     - 0.106 mm²
      - loader, the read registers of ST and RW
    * - B
-     - about 250 µm
+     - 491.40 µm
+     - 0.542 mm²
      - transform engine, normalizer, peak fitter, between the four spectrum
        banks
    * - C
-     - about 560 µm
-     - mesh fitter and mesh node units, warp, ``mn_`` reader, register file
+     - 605.44 µm
+     - 0.828 mm²
+     - mesh fitter and mesh node unit, warp, ``mn_`` reader, register file
 
-The split is redone once synthesis gives the area of the mesh units. The
-loader's writes to WW cross two double rows through the gaps and are
-pipelined.
+Band A is set by its pins, not by its area. Its 164 West pins sit on every
+second Metal3 track (0.84 µm), which needs 164 x 0.84 + 10 = 148 µm, rounded
+up to 40 rows. Band C takes the rest. The loader's writes to WW cross two
+double rows through the gap and have a register stage of their own.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 16 50 12 22
 
    * - side
      - ports
      - count
+     - where
    * - West
      - ``st_``, ``rw_``
      - 164
+     - beside band A, Metal3
    * - East
      - ``wr_``, ``mn_``
      - 132
-   * - North, in the gap of the WW row
-     - ``axil_``, ``cfg_rst_n``, ``irq``
-     - 114
-   * - South, at the centre
-     - ``clk``, ``cfg_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 21
+     - beside band C, Metal3
+   * - North
+     - ``axil_``, ``irq``
+     - 113
+     - in the gap of the WW row less its halos (320 µm), Metal2
+   * - South
+     - ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
+       ``cfg_clk``, ``cfg_rst_n``, ``scan_out``
+     - 22
+     - at the centre, in that order, 2.88 µm apart on Metal2
 
 ``clk`` and ``cfg_clk`` sit next to each other at the centre of the south
 edge, where both trees start. The top delivers them at most 50 ps apart, and
@@ -1065,30 +1097,44 @@ the crossing paths are timed with that skew added to the clock uncertainty.
 Clocking
 ========
 
-- One tree for each clock runs from the south-edge centre up the aligned
-  gaps.
+- One tree for each clock starts at its south-edge pin and climbs the
+  aligned gap. Leaf clusters take at most 8 sinks, because the Liberty fanout
+  limit of 8 holds on the tree as well, and buffers are about 250 µm apart,
+  so the far corners of the die are about 20 levels from the pins.
 - Insertion delay is at most 3.0 ns at the slow corner on both clocks, to
   match the neighbours' trees. We build to 2.7 ns and keep 0.3 ns for ECO
   clock-buffer sizing. The estimate of 2.4 to 2.9 ns makes the target tight.
-- The ``clk`` and ``cfg_clk`` trees are balanced to each other, because paths
-  cross between them every cycle.
-- Every SRAM ``A_CLK`` hangs on an early tap of the ``clk`` tree, about 0.8 ns
-  ahead of the registers (section *Macro clock*).
+- The ``cfg_clk`` tree has few sinks and comes out far shorter than the
+  ``clk`` tree. Buffers (``sg13g2_buf_4``) at the ``cfg_clk`` root bring its
+  mean register latency to that of ``clk`` at the slow corner, because paths
+  cross between the two every cycle.
+- Every SRAM ``A_CLK`` is taken from a tap of its clock's tree 0.8 ns ahead
+  of the mean register latency (section *Macro clock*), through an
+  ``sg13g2_buf_8`` beside the tap's driver. A macro behind a unit clock gate
+  gets a copy of that gate at the tap, with the same enables, because the
+  unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
 Power grid and IR drop
 ======================
 
 - Signals use Metal1 to Metal5.
-- Metal5 carries horizontal straps over the whole core, crossing the SRAM
-  supply pins on Metal4.
-- TopMetal1 carries vertical straps, which are the block's supply pins.
+- Metal1 rails (0.44 µm) run under the cell rows.
+- Metal5 carries horizontal straps over the whole core, 1.6 µm wide at a
+  pitch of 37.8 µm for each net, VDD and VSS alternating. Over a macro they
+  join the SRAM supply pins, which stand upright on Metal4.
+- TopMetal1 carries vertical straps, 2.2 µm wide at a pitch of 75.6 µm for
+  each net, VDD and VSS 37.8 µm apart. They are the block's supply pins.
+- The Metal1 rails and the Metal5 straps join TopMetal1 wherever they cross
+  a strap of their own net.
 - TopMetal2 stays with the top. It carries no signal and no grid of ours.
 
-The top feeds the block from horizontal TopMetal2 rails at a pitch of
-200 µm, with a via at each crossing over our TopMetal1 straps. We compute the
-static IR drop with a source at every such crossing, which is a source every
-200 µm along each TopMetal1 strap.
+The top feeds the block from horizontal TopMetal2 rails. The rails of one net
+are 151.2 µm apart, twice our TopMetal1 pitch, and VDD and VSS rails
+alternate every 75.6 µm, with a via at each crossing over a TopMetal1 strap
+of the same net. We compute the static IR drop with a source at every such
+crossing, which is a source every 151.2 µm along each TopMetal1 strap. Over
+the present outline that gives 416 VDD and 403 VSS sources.
 
 The drops of the two levels add, so the limit of 3% of the supply per rail is
 shared out. This level takes 2% (24 mV of 1.2 V) from the crossings to the
@@ -1159,7 +1205,8 @@ ECO plan
 
 The base revision freezes RTL, floorplan, macros, pins and clock-tree
 topology. Each ECO round is a script on the routed base database. It
-resizes, buffers or moves at most 3% of the instances (about 1,050 at 35,000),
+resizes, buffers or moves at most 3% of the instances (about 2,100 at the
+71,000 synthesized cells, more once placement has added buffers),
 may resize clock buffers within the 3.0 ns cap, is proved equivalent to the
 frozen RTL, and signs off at 7.52 ns (``cfg_clk`` at 15.04 ns) with every
 other limit unchanged. There are at most three rounds. The ECO has its own
@@ -1198,8 +1245,8 @@ Sizes and margins
      - 0.3 ns
      - 3.0 − 2.7 ns
    * - instances an ECO round may touch
-     - about 1,050
-     - 3% of 35,000
+     - about 2,100
+     - 3% of about 71,000 synthesized cells
    * - IR drop of this level
      - 24 mV
      - 2% of 1.2 V, of the 3% limit
