@@ -275,7 +275,7 @@ Clock gating
 Each unit that idles has its own clock gate, ``sg13g2_slgcp_1`` behind the
 wrapper ``dme_clock_gate``, with its test enable on ``test_mode``. The gated
 units are the transform engine with the normalizer, the peak fitter, each
-mesh node unit (idle about 98% of a row), the warp and the loader's write
+mesh node unit (idle about 97% of a row), the warp and the loader's write
 side. An SRAM's ``A_MEN`` is low whenever its bank is idle.
 
 Units and data flow
@@ -325,8 +325,9 @@ bands stacked between the macro rows.
    the counter copies that cross to and from ``clk``.
 
 ``N_MESH_UNITS`` is the sizing parameter of the block. It can be 1 to 4, and
-trial synthesis set it to 1. The mesh node units hold the three-row mesh state
-in registers (3,168 ring flops a unit at two units). The fitter takes about
+trial synthesis set it to 1. The three-row mesh state is held in register
+rings of 6,336 flops, shared out over the units whatever their number. The
+fitter takes about
 20,700 cells at one unit and 24,400 at two, and the transform engine with the
 normalizer about 28,800, which is where the plan's estimate fell short.
 
@@ -1237,10 +1238,11 @@ Sizes and margins
    * - SRAM read path at 7.52 ns
      - about 3.0 ns
      - 7.52 + 0.8 − 5.3 ns, before setup, uncertainty and the wire to the
-       register
+       register (estimate before routing)
    * - SRAM input hold, slow corner
      - about +0.07 ns
-     - −0.73 ns without the early clock, plus 0.8 ns
+     - −0.73 ns without the early clock, plus 0.8 ns (estimate before
+       routing)
    * - insertion delay kept for the ECO
      - 0.3 ns
      - 3.0 − 2.7 ns
