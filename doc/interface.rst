@@ -8,7 +8,9 @@ AXI4-Lite slave on the North edge holds the configuration, status, sticky
 errors and counters. The streams run on ``clk`` and the register port on
 ``cfg_clk``, which is half the frequency of ``clk`` from the same source.
 
-Every output port is driven straight from a flop. The values carried on
+Every output port is driven straight from a flop, except ``axil_bresp`` and
+``axil_rresp``, which are tied to OKAY, and ``scan_out``, which is tied low
+in the RTL and connected when the scan chains are stitched. The values carried on
 ``wr_`` and ``mn_`` follow the numerics of *Copper-DME specification*,
 section *Numerics*, bit for bit, and the reference model computes them.
 
@@ -209,10 +211,11 @@ may rise and fall at any time, and a sender must not wait for ready before
 raising valid.
 
 Every ready output of the block is registered. The loader holds an input
-queue of two beats on each West stream, so ready can stay high for up to two
-beats after the loader has stopped taking beats from its queue. The frame
-store must therefore rely on the handshake alone, never on the timing of
-ready.
+queue of two beats on each West stream, and ``st_ready`` or ``rw_ready`` is
+low exactly in the cycles in which its queue holds two beats. Ready can
+therefore stay high for up to two beats after the loader has stopped taking
+beats from its queue, and the frame store must rely on the handshake alone,
+never on the timing of ready.
 
 Pixels and tags
 ---------------
@@ -284,7 +287,9 @@ warp window (bit 15 = 1). Tiles leave in the order their warp windows
 arrived, leaving out every window that was dropped.
 
 ``mn_`` sends each committed mesh row as L beats, columns 0 to L−1, in commit
-order:
+order, with the L of the fit that committed the row. A positive dx means that
+the scan shows the reference moved in +x, so scan(X, Y) = ref(X − dx, Y − dy)
+for a uniform shift. Each beat holds:
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +338,8 @@ rules, for ``st_`` and ``rw_`` alike:
 - A stream that stops mid-tile leaves the partial tile waiting. It is dropped
   only when the next tag arrives, and there is no time-out.
 
-Each completed start is checked against the expected tag:
+The first beat of every framed tag (not of the discarded first tag) is
+checked against the expected tag, with L as it stands at that beat:
 
 - On ``st_``, (R, c) is followed by (R, c+1), or by (R+1, 0) after c = L−1.
 - On ``rw_``, C(R, c) is followed by W(R−3, c), and W(R−3, c) by C(R, c+1), or
@@ -360,12 +366,15 @@ pairing error bit is set and one drop is counted. Tags are compared by row
 first, with the row distance taken modulo 1,024 as a signed 10-bit value (row
 a is later than row b when (a − b) mod 1,024 lies in 1 to 511), then by
 column. At a distance of exactly 512 the scan tile counts as the older one.
-The next pairing decision follows two cycles after a release. A tile that was dropped on either stream therefore costs only itself.
-Its raw shift is missing from RS and enters the mesh fit as a rejected node.
+A tile that was dropped on either stream therefore costs only itself. Its raw
+shift is missing from RS and enters the mesh fit as a rejected node. The next
+pairing decision follows two cycles after a release, and a tile start after a
+release comes 2 cycles later than it would have.
 
 The warp decides on a warp window W(R', c) once the engine has started a tile
 of a row later than R'+2 and no fit is pending or running. If mesh rows R'−1,
-R' and R'+1 are all committed it warps the window. Otherwise it takes the
+R' and R'+1 are all committed and still held in the FM ring, it warps the
+window. Otherwise it takes the
 window, sends nothing on ``wr_``, sets the warp-drop error bit and counts one
 drop.
 
@@ -417,9 +426,11 @@ drop.
 Start-up after a reset
 ----------------------
 
-The rules above fix what the comparator sees after a ``clk`` reset. Let R0
-be the row of the first tag seen on ``st_`` after the reset. Its column 0 is
-discarded on both streams, so row R0 enters the fit without it.
+The rules above fix what the comparator sees after a ``clk`` reset. Suppose
+the frame store starts afresh with frame R0 after the reset. The first tags,
+tile (R0, 0) on ``st_`` and C(R0, 0) on ``rw_``, are discarded, so row R0
+enters the fit without column 0. A frame store that first sends one
+throw-away beat with another tag on each stream keeps tile (R0, 0).
 
 - The first fit runs at the start of frame R0+3 and commits mesh row R0+1,
   the first row on ``mn_``. Row R0 is never committed.
@@ -433,8 +444,8 @@ Register map
 The AXI4-Lite slave decodes ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
 Bits 1:0, the byte strobes and the protection bits are ignored, so every
 access is a full 32-bit word. An unmapped address reads 0 and ignores a
-write, with an OKAY response. Every response is OKAY. Fields not listed read
-0.
+write, with an OKAY response. A write to a read-only register is ignored.
+Every response is OKAY. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
