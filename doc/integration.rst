@@ -118,8 +118,8 @@ Port budgets
 ============
 
 All budgets count from the mean clock arrival at the block's registers, as a
-fraction of the period of the port's clock. Every output is driven straight
-from a flop and every input goes into a flop. The block is characterized with
+fraction of the period of the port's clock. Every output that switches is
+driven straight from a flop and every input goes into a flop. The block is characterized with
 an ``sg13g2_buf_4`` driving each input and 25 fF on each output.
 
 .. list-table::
@@ -176,6 +176,8 @@ At full rate a row of 32 tiles must arrive within 207,500 ``clk`` cycles at
 After a ``clk`` reset the first tag on each stream is discarded. The frame
 store does not need to resynchronise, since the block frames by tag and
 recovers from any restart point. It does not replay anything after a reset.
+To keep the first tile of its first frame, it can send one throw-away beat
+with another tag on each stream before it.
 
 Duties of the defect comparator
 ===============================
@@ -212,7 +214,7 @@ Scan and test
      - 1 in scan shift. Bypasses the reset synchronisers and opens every
        clock gate. 0 in functional mode.
    * - ``scan_en``
-     - 1 shifts the chains, 0 captures. Buffered inside the block.
+     - 1 shifts the chains, 0 captures
    * - ``scan_in[7:0]``
      - chain inputs
    * - ``scan_out[7:0]``
@@ -274,4 +276,6 @@ with:
    * - SDC
      - the block's constraints for each mode (``func``, ``shift``)
 
-The Makefile of the repository builds every view from a clean checkout.
+The Makefile of the repository is to build every view from a clean
+checkout. Today the flow runs through placement, so none of these views is
+delivered yet.
