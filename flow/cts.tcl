@@ -232,7 +232,7 @@ foreach {inst source} $macro_sources {
           [$gate findITerm $enable] connect [[$original findITerm $enable] getNet]
         }
         [$gate findITerm CLK] connect $net
-        set gated_net [odb::dbNet_create $block ${name}_gate]
+        set gated_net [odb::dbNet_create $block ${name}_gated]
         [$gate findITerm GCLK] connect $gated_net
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED

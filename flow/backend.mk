@@ -1,0 +1,76 @@
+# Back end after placement: clock trees, routing, final views and the project's own checks of the layout.
+# Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
+
+.PHONY: cts route finish check-clocks scan-sim xcheck
+
+# Layout runs keep to one set of cores, so that their times compare between runs.
+LAYOUT_CPUS ?= 7-14
+PINNED = taskset -c $(LAYOUT_CPUS)
+
+# $(call backend_stage,NAME,SCRIPT,INPUT)
+define backend_stage
+$(BUILD)/stamps/$(1): $(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW) FORCE
+	$$(call content_stamp,$$@,$(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT_ENV) $(PINNED) $$(call layout,flow/$(2).tcl,$(BUILD)/logs/$(1).log) \
+	  || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call backend_stage,4_cts,cts,$(BUILD)/3_3_place.odb))
+$(eval $(call backend_stage,5_route,route,$(BUILD)/4_cts.odb))
+$(eval $(call backend_stage,6_final,finish,$(BUILD)/5_route.odb))
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+
+# VIEWS
+# Each corner's Liberty view is written in a session of its own.
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/copper_dme_$(corner).lib)
+
+$(BUILD)/stamps/views: $(BUILD)/6_final.odb flow/views.tcl FORCE
+	$(call content_stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SDC_FLOW))
+
+$(BUILD)/copper_dme_%.lib: $(BUILD)/stamps/views
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=$* $(LAYOUT_ENV) $(PINNED) $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log) \
+	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(BUILD)/stamps/gds: $(BUILD)/6_final.odb flow/gds.py FORCE
+	$(call content_stamp,$@,$(BUILD)/6_final.def flow/gds.py)
+
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds
+	@mkdir -p $(BUILD)/logs
+	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$(RESULTS)/6_final.gds \
+	  -rd top_name=copper_dme > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+finish: $(BUILD)/6_final.odb $(VIEW_LIBS) $(BUILD)/6_final.gds
+
+# CLOCK CHECK
+# Insertion delay, skew and clock slew on the extracted layout, at every corner and in both modes.
+# CLOCK_CAP_NS overrides the specification's cap of 3.0 ns.
+CLOCK_MODES := func shift
+CLOCK_CAP_NS ?= 3.0
+CLOCK_ENV = CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CAP_NS=$(CLOCK_CAP_NS)
+
+check-clocks: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	@status=0; for mode in $(CLOCK_MODES); do \
+	  CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/copper_dme_$$mode.sdc) $(CLOCK_ENV) \
+	    $(PINNED) openroad -no_splash -threads $(THREADS) -exit scripts/check_clocks.tcl \
+	    > $(BUILD)/logs/check_clocks_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(func|shift|mode|FAIL|clock check)" $(BUILD)/logs/check_clocks_$$mode.log; \
+	done; exit $$status
+
+# SCAN SHIFT SIMULATION
+# A pattern shifted through every chain of the final netlist, checked against the stitching report.
+scan-sim: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/scan_sim
+	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(RESULTS)/scan_sim
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	tests/xcheck/run.sh $(abspath $(BUILD))/xcheck
