@@ -2,7 +2,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
-  localparam int MOST_CYCLES = 4096;
+  localparam int MOST_CYCLES = 16384;
   localparam time HALF_PERIOD = 20ns;   // 25 MHz shift clock
 
   // PORTS
