@@ -20,6 +20,7 @@ module copper_dme_tb;
   localparam int OP_WAIT_RESET = 'h0F;   // waits for a reset started in the background
   localparam int OP_FIGURES    = 'h10;
   localparam int OP_AXI_DELAYS = 'h11;   // a = random AXI valid and ready delays
+  localparam int OP_EAST_HOLD  = 'h12;   // a = stream (2 wr_, 3 mn_), b = beat, c = clk cycles of ready low
 
   // Reset flags: bit 0 the cfg_clk phase (0 asserted after a clk edge where cfg_clk rose, 1 where it fell),
   // bit 1 background, bits 15:8 the offset after that edge in percent of the clk period, bits 31:16 clk
@@ -591,6 +592,11 @@ module copper_dme_tb;
 
         OP_AXI_DELAYS: begin
           u_axi.random_delays = word_a[0];
+        end
+
+        OP_EAST_HOLD: begin
+          if (word_a == 2) u_wr.set_hold(word_b, word_c);
+          else u_mn.set_hold(word_b, word_c);
         end
 
         default: begin

@@ -17,6 +17,8 @@ module dme_tb_sink #(
   int                received;
   int                mode;              // 0 ready, 1 random, 2 comparator, 3 comparator and random
   int                stall_left;
+  int                hold_beat;         // ready stays low before this beat of the segment
+  int                hold_left;         // for this many cycles
   int                errors;
   int                segment;
   longint            stalled;           // cycles with a beat offered and refused
@@ -30,6 +32,8 @@ module dme_tb_sink #(
     received = 0;
     mode = 0;
     stall_left = 0;
+    hold_beat = -1;
+    hold_left = 0;
     errors = 0;
     segment = 0;
     stalled = 0;
@@ -53,6 +57,11 @@ module dme_tb_sink #(
     mode = value;
   endtask
 
+  task automatic set_hold(input int beat, input int cycles);
+    hold_beat = beat;
+    hold_left = cycles;
+  endtask
+
   function automatic bit done();
     return received >= count;
   endfunction
@@ -70,6 +79,10 @@ module dme_tb_sink #(
       end else begin
         answer = $urandom_range(3) != 0;
       end
+    end
+    if (received == hold_beat && hold_left > 0) begin
+      hold_left--;
+      answer = 1'b0;
     end
     // The comparator takes a mesh row only after the warped row before it
     if ((mode == 2 || mode == 3) && received < count) begin
