@@ -22,7 +22,7 @@ OPERATION = {
     "END": 0x00, "WRITE": 0x01, "READ": 0x02, "POLL": 0x03, "SEGMENT": 0x04, "WAIT_DONE": 0x05,
     "RESET": 0x06, "WAIT_COUNT": 0x07, "WAIT": 0x08, "MODE": 0x09, "HOLD": 0x0A, "MEASURE": 0x0B,
     "IRQ": 0x0C, "WRITE_READ": 0x0D, "WATCHDOG": 0x0E, "WAIT_RESET": 0x0F, "FIGURES": 0x10,
-    "AXI_DELAYS": 0x11,
+    "AXI_DELAYS": 0x11, "EAST_HOLD": 0x12,
 }
 COUNTER = {"st": 0, "rw": 1, "wr": 2, "mn": 3}
 DOMAIN = {"clk": 1, "cfg": 2, "both": 3}
@@ -724,6 +724,25 @@ def case_lane_one():
     case.start({"LANE_TILES": lane, "OUTLIER_MAX": 300})
     scene = scenes.textured_scene(field=scenes.smooth_field(amplitude=3.0, wavelength_y=300.0), seed=12)
     case.send(frames(scene, range(0, 8), lane))
+    case.drain()
+
+    # mn_ held until five rows wait, so the fit of frame 13 is deferred. With the engine idle before tile
+    # (14, 0), releasing mn_ starts that fit, and the last beat of C(14, 0) then gives a row start while the
+    # fit is still reading RS.
+    case.write("SWEEPS", 12)
+    case.mode()
+    held = len(case.block.mn_beats)
+    case.op("EAST_HOLD", COUNTER["mn"], held, 0x7FFFFFFF, comment="mn_ held before beat %d" % held)
+    case.send(frames(scene, range(8, 14), lane))
+    tiles = case.block.tile_count
+    last_beat = case.segment_beats("rw") + 199
+    case.send(frames(scene, range(14, 18), lane))
+    case.go()
+    case.hold("rw", last_beat)
+    case.poll("TILE_COUNT", tiles)
+    case.op("EAST_HOLD", COUNTER["mn"], held, 0, comment="mn_ released")
+    case.wait(16)
+    case.hold("rw")
     case.drain()
     return case
 
