@@ -87,8 +87,8 @@ First round
      - Existing neighbours weighted by (1 − λ)/n, a valid flag per RS and FM
        row, and no commit until all three rows are valid.
      - ``uniform`` (uniform shift stays uniform), ``lane_one``,
-       ``reset_clk`` (no output from the first rows). The four-state
-       simulation after reset is not yet covered.
+       ``reset_clk`` (no output from the first rows), four-state reset
+       check of the RTL (no control output unknown after the minimum reset)
    * - R7
      - A comparator that takes mesh row R−2 only after warped row R−3 holds
        ``mn_ready`` low. The FM commit stops, the warp waits on FM, and
@@ -114,23 +114,28 @@ First round
      - Base repair works to 7.52 ns with sign-off at 7.8125 ns, placed WNS at
        7.52 ns at least 0 before freeze, failing endpoints at 7.52 ns
        recorded on the routed base.
-     - placement of the layout flow, repaired and timed at 7.52 ns (WNS
-       0.00 ns, TNS 0.00 ns). The routed count and the ECO rounds are not
-       yet covered.
+     - routed base, extracted by the layout tool: setup WNS +0.257 ns at
+       7.52 ns, no endpoint failing at 7.52 ns. The ECO rounds and their
+       instance counts are not yet covered.
    * - R10
      - SRAM input hold is 1.05 ns at the slow corner against a flop
        clock-to-output of 0.38 ns, −0.73 ns on 788 inputs, about 1,500 delay
        cells.
      - medium
      - SRAM clocks from an early tap about 0.8 ns ahead of the registers.
-     - not yet covered
+     - routed base at both corners: hold WNS +0.011 ns with 2,124 hold
+       buffers, SRAM clock taps 0.73 to 0.90 ns ahead. Sign-off has not yet
+       confirmed it.
    * - R11
      - Fixed band heights of 180, 350 and 420 µm put band C at 60 to 70%
        local density while band A sits near 25%.
      - medium
      - Band heights from each band's synthesized area at one density (about
-       140, 250 and 560 µm), redone once ``N_MESH_UNITS`` is set.
-     - not yet covered
+       140, 250 and 560 µm), redone once ``N_MESH_UNITS`` is set. At one unit
+       they came out at 151, 491 and 605 µm.
+     - floorplan of the full design (42.7% in every band) and its global
+       route (6 edges over adjusted capacity, all with free tracks). A
+       density map per band is not yet recorded.
 
 The first round also checked and found sound the pins per edge, the wiring
 through the central gaps (300 to 490 crossing nets against about 1,500
@@ -189,7 +194,9 @@ Second round
      - Both clock pins sit at the centre of the south edge, where both trees
        start. The top delivers them at most 50 ps apart, and the crossing
        paths are timed with that skew added to the uncertainty.
-     - not yet covered
+     - routed base timed with the 50 ps in the constraints (setup +0.257
+       ns, hold +0.011 ns). The skew at the top is the integrator's to
+       hold.
    * - S5
      - A configuration write acknowledged during a ``clk`` reset, or just
        after it before the shadow is re-loaded, never reaches ``clk``. A second

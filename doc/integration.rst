@@ -87,7 +87,9 @@ uncertainty. More skew at the pins comes straight off those paths.
 Inside the block each clock has its own tree from the south-edge centre, with
 an insertion delay of at most 3.0 ns at the slow corner to match the
 neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
-sizing in the ECO rounds. The ``clk`` and ``cfg_clk`` trees are balanced to
+sizing in the ECO rounds. The first routed layout reaches the ``clk``
+registers in 1.770 to 2.487 ns at the slow corner and in at most 1.063 ns at
+the fast corner. The ``clk`` and ``cfg_clk`` trees are balanced to
 each other. The SRAM clock pins take an early tap of the ``clk`` tree, about
 0.8 ns ahead of the registers, which the top does not see.
 
@@ -263,19 +265,22 @@ with:
    * - view
      - content
    * - GDS
-     - the routed layout, macros merged
+     - the routed layout with the kit's cells and the SRAMs merged in
    * - LEF
-     - outline, pins on their sides, the TopMetal1 supply pins, routing
-       obstructions on Metal1 to Metal5 and TopMetal1
+     - abstract: outline, pins on their sides, the TopMetal1 supply pins and
+       the obstructions of Metal1 to Metal5 and TopMetal1
    * - Liberty
-     - timing views at the slow and fast corners, from the routed layout
+     - timing views at the slow, typical and fast corners, from the routed
+       layout, one corner a view
    * - netlist
-     - the routed Verilog netlist, scan chains stitched
+     - the routed Verilog netlist with the scan chains stitched, with and
+       without supply pins
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics (the kit has one extraction model, so one file
+       serves every corner)
    * - SDC
      - the block's constraints for each mode (``func``, ``shift``)
 
-The Makefile of the repository is to build every view from a clean
-checkout. Today the flow runs through placement, so none of these views is
-delivered yet.
+The base revision's views have been written once from its first routed
+layout. They have not yet been through sign-off, DRC or LVS, and the views of
+the ECO revision do not exist yet.

@@ -1116,6 +1116,31 @@ Clocking
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
+The routed base, with parasitics extracted by the layout tool, gives these
+latencies at the slow corner in functional mode (early and late latencies
+with the 5% derates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - sinks
+     - latency
+     - against the plan
+   * - ``clk`` registers (18,499)
+     - 1.770 to 2.487 ns
+     - 0.213 ns under the 2.7 ns target, 0.513 ns under the cap
+   * - SRAM clock pins (12)
+     - 0.907 to 1.407 ns
+     - taps 0.73 to 0.90 ns ahead of the mean register latency
+   * - ``cfg_clk`` registers (262)
+     - 1.881 to 2.184 ns
+     - mean within 6 ps of the ``clk`` mean, after 10 balance buffers
+
+The trees are about 22 levels deep. The fast corner reaches at most
+1.063 ns. These figures come from the layout tool's own extraction, and
+sign-off has not yet read them.
+
 Power grid and IR drop
 ======================
 
@@ -1200,6 +1225,43 @@ The port budgets count from the mean clock arrival at the registers:
    * - ``axil_`` and the other ports
      - 50%
      - 50%
+
+Where the base stands
+---------------------
+
+The base revision has been taken through routing once, on the full RTL at one
+mesh node unit. These are the layout tool's figures on extracted wires, before
+any sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - at 7.52 ns
+     - at 7.8125 ns
+   * - setup WNS
+     - +0.257 ns
+     - +0.401 ns
+   * - setup TNS
+     - 0
+     - 0
+   * - hold WNS
+     - +0.014 ns
+     - +0.011 ns
+   * - hold buffers
+     - 2,124
+     -
+   * - placed cell area
+     - 2.899 mm² (62%)
+     -
+   * - router and antenna violations
+     - 0 and 0
+     -
+
+No endpoint fails at 7.52 ns on the routed base, so the ECO rounds start with
+all their 3% for what sign-off finds. The hold margin is small and must be
+confirmed by sign-off at both corners.
 
 ECO plan
 ========
