@@ -13,7 +13,7 @@ reference windows through that mesh. The warped reference and the mesh nodes
 go to the defect comparator.
 
 The block is one flat level, ``copper_dme``, in IHP SG13G2, with twelve
-single-port SRAM macros. The plan estimated 35,000 placed cells. Trial
+single-port SRAM macros. We first estimated 35,000 placed cells. Trial
 synthesis of the full RTL gives about 71,000 cells with one mesh node unit,
 so we set ``N_MESH_UNITS`` to 1, the nearest to the estimate (about 74,800
 cells at two units). The base revision signs off at 128 MHz. Timing ECO rounds on the routed
@@ -329,7 +329,7 @@ trial synthesis set it to 1. The three-row mesh state is held in register
 rings of 6,336 flops, shared out over the units whatever their number. The
 fitter takes about
 20,700 cells at one unit and 24,400 at two, and the transform engine with the
-normalizer about 28,800, which is where the plan's estimate fell short.
+normalizer about 28,800, which is where the first estimate fell short.
 
 Tile schedule
 -------------
@@ -958,7 +958,7 @@ swapped in.
      - 8 x 784.48 x 118.78 + 596.48 x 118.78 + 3 x 416.64 x 118.78 µm²
    * - cell area
      - 1.476 mm²
-     - synthesis, against the plan's estimate of 0.8 mm²
+     - synthesis, against a first estimate of 0.8 mm²
    * - core area
      - 4.70 mm²
      - (1.476 + 0.965) mm² at 52% starting utilization (51.9% after
@@ -1126,7 +1126,7 @@ with the 5% derates):
 
    * - sinks
      - latency
-     - against the plan
+     - against the target
    * - ``clk`` registers (18,499)
      - 1.770 to 2.487 ns
      - 0.213 ns under the 2.7 ns target, 0.513 ns under the cap
