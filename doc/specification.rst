@@ -239,6 +239,7 @@ A reset of ``cfg_clk`` alone has these effects:
   keeps the values it sampled at its start.
 - Error events raised in ``clk`` while ``cfg_clk`` is in reset are not
   recorded. The counters keep counting and read their live values afterwards.
+- No counter clear is raised, whatever state the clear toggle was in.
 
 Modes
 -----
@@ -910,6 +911,12 @@ Word layouts:
 - RW and WW word a (a < 200) holds window row a/5, pixels 8·(a mod 5) to
   8·(a mod 5)+7, the first in bits 7:0.
 - RS and FM word (row mod 8)·32 + col holds the tile's raw shift or mesh node.
+
+Where two requests meet on one bank (the loader and a reader on a buffer
+being swapped, reads and queued writes on a spectrum bank, the peak fitter and
+the mesh fitter on RS, the commit, the warp and the ``mn_`` reader on FM), the
+winner and the outcome are given in *Copper-DME interface*, section *Meeting
+points*.
 
 Wrappers
 --------
