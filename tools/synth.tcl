@@ -9,7 +9,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {256x32 256x48 256x64} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Flops stay plain dfrbp_1 so that each has an exact scan twin (sdfrbp_1, same pins plus SCD and SCE) for the
 # swap after the floorplan. Scan flops, latches, three-state and probe cells are kept out of the mapping.

@@ -12,5 +12,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3)
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # EQUIVALENCE
-# $(call equivalence,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES)
-equivalence = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
+# $(call equivalence_rtl,WORK_DIR,NETLIST,SYNTH_STAGES_DIR,SOURCES)
+# $(call equivalence_netlist,WORK_DIR,NETLIST,GOLDEN_NETLIST)
+equivalence_rtl = tools/equiv.sh rtl $(1) $(2) $(3) $(THREADS) $(4)
+equivalence_netlist = tools/equiv.sh netlist $(1) $(2) $(3) $(THREADS)
