@@ -73,18 +73,33 @@ gplace: $(BUILD)/3_1_gplace.odb
 stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
-# CHECKS
-# Equivalence of the placed netlist with the RTL, with scan held off.
-$(BUILD)/stamps/equiv: $(BUILD)/3_3_place.odb $(RTL) FORCE
-	$(call content_stamp,$@,$(BUILD)/3_3_place.v $(RTL) tools/equiv.sh)
+include flow/backend.mk
 
-$(BUILD)/equiv/pass: $(BUILD)/stamps/equiv
+# CHECKS
+# Equivalence with scan held off, in two proofs: the synthesized netlist against the RTL, then the placed
+# netlist against the synthesized one. One proof from the RTL to the placed netlist did not end in 20 minutes,
+# because repair rebuilds the multipliers that synthesis's stages describe.
+$(BUILD)/stamps/equiv_synth: $(BUILD)/synth.v FORCE
+	$(call content_stamp,$@,$(BUILD)/synth.v $(RTL) tools/equiv.sh)
+
+$(BUILD)/equiv_synth/pass: $(BUILD)/stamps/equiv_synth
 	@mkdir -p $(BUILD)/logs
-	$(call equivalence,$(BUILD)/equiv,$(RESULTS)/3_3_place.v,$(RESULTS),$(abspath $(RTL))) > $(BUILD)/logs/equiv.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/equiv.log; exit 1; }
+	$(call equivalence_rtl,$(BUILD)/equiv_synth,$(RESULTS)/synth.v,$(RESULTS)/stages,$(abspath $(RTL))) \
+	  > $(BUILD)/logs/equiv_synth.log 2>&1 || { tail -20 $(BUILD)/logs/equiv_synth.log; exit 1; }
+	@tail -1 $(BUILD)/logs/equiv_synth.log
 	@touch $@
 
-equiv: $(BUILD)/equiv/pass
+$(BUILD)/stamps/equiv_place: $(BUILD)/3_3_place.odb FORCE
+	$(call content_stamp,$@,$(BUILD)/3_3_place.v $(BUILD)/synth.v tools/equiv.sh)
+
+$(BUILD)/equiv_place/pass: $(BUILD)/stamps/equiv_place
+	@mkdir -p $(BUILD)/logs
+	$(call equivalence_netlist,$(BUILD)/equiv_place,$(RESULTS)/3_3_place.v,$(RESULTS)/synth.v) \
+	  > $(BUILD)/logs/equiv_place.log 2>&1 || { tail -20 $(BUILD)/logs/equiv_place.log; exit 1; }
+	@tail -1 $(BUILD)/logs/equiv_place.log
+	@touch $@
+
+equiv: $(BUILD)/equiv_synth/pass $(BUILD)/equiv_place/pass
 
 early: $(BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/3_3_place.def

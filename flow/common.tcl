@@ -1,7 +1,10 @@
 # KIT
+# Layouts use the flow platform's LEF views, which sign-off reads too (its technology LEF names the top via
+# rules differently from the kit's); timing uses the kit's Liberty.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_names {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -17,11 +20,15 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 proc read_libraries {} {
-  global kit tech_lef cell_lef macro_names corner_libs
+  global kit platform tech_lef cell_lef macro_names corner_libs
   read_lef $tech_lef
   read_lef $cell_lef
   foreach macro $macro_names {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    if {[file exists $platform/lef/$macro.lef]} {
+      read_lef $platform/lef/$macro.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
   }
   define_corners {*}[dict keys $corner_libs]
   dict for {corner names} $corner_libs {
