@@ -26,6 +26,7 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+check_constraints place
 check_macros
 check_supplies
 
