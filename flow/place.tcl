@@ -26,7 +26,7 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-check_constraints place
+check_constraints 3_3_place
 check_macros
 check_supplies
 
