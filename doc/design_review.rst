@@ -11,7 +11,9 @@ are part of *Copper-DME specification* and *Copper-DME interface*.
 
 The last column names the testbench run or flow run that covers each
 finding. Runs of the top-level testbench are named by their test case. All
-ten of them pass in Verilator on the RTL with one mesh node unit. Write-queue
+ten of them pass in Verilator on the RTL with one mesh node unit, and again
+in sign-off's bench check, which measures 99.6% of lines and 98.9% of
+branches covered. Write-queue
 overflow cannot be seen at the ports and is covered by assertions in the RTL
 instead.
 
