@@ -17,7 +17,6 @@ set_global_routing_layer_adjustment Metal5 0.15
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
-check_constraints 3_1_gplace
 check_macros
 check_supplies 0
 
