@@ -14,7 +14,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
-.PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,6 +111,11 @@ check-floorplan: $(BUILD)/3_3_place.odb
 	@grep -v INFO $(BUILD)/logs/check_floorplan.log
 
 ci: place equiv early check-floorplan
+
+# SIGN-OFF
+# The routed base with its views, the project's own checks of what sign-off does not measure, then sign-off.
+signoff: finish check-floorplan check-clocks scan-sim xcheck
+	signoff run $(SIGNOFF)
 
 clean:
 	rm -rf $(BUILD)
