@@ -39,6 +39,27 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test mode takes each reset straight from its port past the synchroniser, so that the tester controls it"
 
+# AXI4-LITE SIMPLIFICATIONS
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word at a word address, and the interface ignores the byte address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awprot", "axil_arprot"]
+reason = "the register file grants every access alike, whatever its protection attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb"]
+reason = "writes are whole words; the interface specifies that byte strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every access answers OKAY; unmapped addresses read zero and ignore writes, as the interface specifies"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
