@@ -879,3 +879,9 @@ sources.VSS = [
   ["TopMetal1", 2334.78, 1787.31],
   ["TopMetal1", 2334.78, 1938.51],
 ]
+
+# DECKS
+# Over 10,000 cells the kit's extra rules are left out, as a release leaves them out; on this block they ran for
+# over 90 minutes on two cores without an end.
+[decks]
+extra_rules = false
