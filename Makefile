@@ -74,6 +74,7 @@ stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
 include flow/backend.mk
+include eco/eco.mk
 
 # CHECKS
 # Equivalence with scan held off, in two proofs: the synthesized netlist against the RTL, then the placed
