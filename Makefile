@@ -117,6 +117,7 @@ ci: place equiv early check-floorplan
 # The routed base with its views, the project's own checks of what sign-off does not measure, then sign-off.
 signoff: finish check-floorplan check-clocks scan-sim xcheck
 	signoff run $(SIGNOFF)
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(BUILD)
