@@ -1,0 +1,33 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ns at the slow corner unless noted; "ideal" means before
+the clock trees. Area is standard-cell area without the macros' 964,760 um2; the percentage is the core's
+utilization with the macros included.
+
+=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+run    commit       stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    overflow    DRC    area
+=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+syn-1  570b775      trial synthesis     --             --               --      --          --     70,963 cells (N=1)
+pl-1   e29418b      placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
+rt-1   8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
+eco-1  9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
+base-1 1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [1]  1.93 mm2, 62%    
+=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+
+- syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
+  synthesis*.
+- pl-1: ``make place``. Repair works to 7.52 ns with ideal clocks and reaches zero slack; 83,294 instances.
+- rt-1: ``make finish``. The layout tool's own extraction, both corners loaded; hold margin 0.1 ns in repair,
+  2,124 hold buffers. Global routing left 6 edges over their adjusted capacity, each with free tracks, and
+  detailed routing finished with no violation. Clock insertion 1.77 to 2.49 ns on the clk registers, SRAM
+  clocks 0.73 to 0.90 ns ahead of them.
+- eco-1: ``make eco`` on a copy of the routed base, timed on sign-off's parasitics at 7.52 ns: no endpoint
+  fails at either corner before the round (this is the count of endpoints failing at 7.52 ns on the routed
+  base, 0), so the round touches no instance. Record in *ECO round 1*.
+- eco-1: the round at ``1a18179``, then ``signoff run signoff/copper_dme_eco.toml`` with every check but DRC,
+  LVS, coverage and mutants; slack and hold are sign-off's at 7.52 ns, worst over both modes and all corners.
+- base-1: ``signoff run signoff/copper_dme.toml``; slack and hold are sign-off's, worst over both modes and all
+  corners. Record in *Sign-off of the base revision, run 1*.
+
+[1] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
