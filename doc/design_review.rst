@@ -117,8 +117,9 @@ First round
        7.52 ns at least 0 before freeze, failing endpoints at 7.52 ns
        recorded on the routed base.
      - routed base, extracted by the layout tool: setup WNS +0.257 ns at
-       7.52 ns, no endpoint failing at 7.52 ns. The ECO rounds and their
-       instance counts are not yet covered.
+       7.52 ns. ECO round 1 on sign-off's parasitics: no endpoint failing at
+       7.52 ns at either corner, 0 instances touched; the revision's sign-off
+       reads setup +0.679 ns and hold +0.097 ns at 7.52 ns (run ``eco-1``).
    * - R10
      - SRAM input hold is 1.05 ns at the slow corner against a flop
        clock-to-output of 0.38 ns, −0.73 ns on 788 inputs, about 1,500 delay
