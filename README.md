@@ -39,6 +39,11 @@ unread or constant, now listed with their reasons), mutants (pending), DRC (the 
 90 minutes; the main decks found nothing, and the extra rules are now left out, as at a release) and record
 (no `runs/signoff.csv` yet). Run `base-2`, with `--record`, repeats it on the same layout; see runs/runs.rst.
 
+## RTL freeze
+
+The RTL is frozen at commit `570b775`, the one that every run above used. From there on an RTL change needs a
+reason from a report, a review or a failing test, and the ECO revision changes none.
+
 ## What is open
 
 - The mutant score over all modules (24 of 30). Each survivor was traced through the RTL and none can be
