@@ -56,6 +56,7 @@ Open items
   ``scripts/check_clocks.tcl`` reads the kit's technology LEF, which lacks the via rules of the platform's LEF
   that the layout now uses. The insertion figures above come from a copy of the script that reads the
   platform's LEF.
-- The whole sign-off run of the revision, DRC and LVS included, has not been made yet. Lock, design, size,
-  bench, structure, antenna, crossings, equiv, placement, slack and clocks pass on the revision at 7.52 ns.
-  Mutants, coverage, gate simulation, power, drop, DRC and LVS were not yet judged on the revision.
+- The whole sign-off run of the revision has not been made yet. A run of every check but coverage, mutants, DRC,
+  LVS and record passes on the revision at 7.52 ns, frozen aside (25 checks, among them equiv, rtl, slack, clocks,
+  gatesim, power and ir). Coverage, mutants, DRC and LVS were not judged on the revision, and record has no row
+  for it in ``runs/signoff.csv``.
