@@ -11,8 +11,9 @@ run    commit       stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    
 syn-1  570b775      trial synthesis     --             --               --      --          --     70,963 cells (N=1)
 pl-1   e29418b      placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
 rt-1   8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
+fp-alt 9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
 eco-1  9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
-base-1 1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [1]  1.93 mm2, 62%    
+base-1 1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
 =====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -27,7 +28,11 @@ base-1 1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  
   base, 0), so the round touches no instance. Record in *ECO round 1*.
 - eco-1: the round at ``1a18179``, then ``signoff run signoff/copper_dme_eco.toml`` with every check but DRC,
   LVS, coverage and mutants; slack and hold are sign-off's at 7.52 ns, worst over both modes and all corners.
+- fp-alt: the two-column macro floorplan at global route, against the committed six rows (6 tracks of
+  overflow, +0.165 ns after the same repair); the committed floorplan stays. Record in *Floorplan against an
+  alternative at global route*.
 - base-1: ``signoff run signoff/copper_dme.toml``; slack and hold are sign-off's, worst over both modes and all
   corners. Record in *Sign-off of the base revision, run 1*.
 
-[1] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
+[1] Setup after repair at global route, before detailed routing.
+[2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

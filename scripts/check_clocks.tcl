@@ -11,10 +11,16 @@ set target_ns 2.7               ;# the cap less 0.3 ns kept for clock-buffer siz
 set clocks {clk cfg_clk}
 
 # LAYOUT
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout was made with the flow platform's LEF views, so the same views read it back.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_names {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  if {[file exists $platform/lef/$macro.lef]} {
+    read_lef $platform/lef/$macro.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
 }
 define_corners {*}[dict keys $corner_libs]
 dict for {corner names} $corner_libs {
