@@ -5,16 +5,16 @@ One row a run that decided something. Slack is in ns at the slow corner unless n
 the clock trees. Area is standard-cell area without the macros' 964,760 um2; the percentage is the core's
 utilization with the macros included.
 
-=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
-run    commit       stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    overflow    DRC    area
-=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
-syn-1  570b775      trial synthesis     --             --               --      --          --     70,963 cells (N=1)
-pl-1   e29418b      placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
-rt-1   8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
-fp-alt 9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
-eco-1  9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
-base-1 1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
-=====  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+run     commit       stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    overflow    DRC    area
+======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+syn-1   570b775      trial synthesis     --             --               --      --          --     70,963 cells (N=1)
+pl-1    e29418b      placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
+rt-1    8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
+fp-alt  9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
+eco-1   9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
+base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
+======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
   synthesis*.
