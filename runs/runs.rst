@@ -14,6 +14,7 @@ rt-1    8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011 
 fp-alt  9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
 eco-1   9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
 base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
+base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097  --          0 [3]  1.93 mm2, 62%    
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -33,6 +34,9 @@ base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097 
   alternative at global route*.
 - base-1: ``signoff run signoff/copper_dme.toml``; slack and hold are sign-off's, worst over both modes and all
   corners. Record in *Sign-off of the base revision, run 1*.
+- base-2: the same with ``--record``, main decks only; SIGNOFF OPEN on the mutant score alone. Record in
+  *Sign-off of the base revision, run 2*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
+[3] Main, back-end and well decks; the extra rules left out.

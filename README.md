@@ -13,31 +13,29 @@ routed base.
 
 ## Targets and results
 
-Figures come from the base revision's whole sign-off run `base-1` (runs/signoff_base_1.rst) at commit
-`1c0b11d`, unless the row says otherwise. Sign-off corners: slow 1.08 V 125 C, typical, fast 1.32 V -40 C,
+Figures come from the base revision's whole sign-off run `base-2` (runs/signoff_base_2.rst) at commit
+`15787fb`, unless the row says otherwise. Sign-off corners: slow 1.08 V 125 C, typical, fast 1.32 V -40 C,
 5% OCV, extracted parasitics.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| main clock, base | 7.8125 ns (128 MHz) | setup slack +0.840 ns, hold +0.097 ns, every mode and corner | base-1 | met |
+| main clock, base | 7.8125 ns (128 MHz) | setup slack +0.840 ns, hold +0.097 ns, every mode and corner | base-2 | met |
 | main clock, ECO | 7.52 ns (133 MHz) | setup slack +0.679 ns, hold +0.097 ns, every mode and corner; round 1 touched 0 of 88,093 instances (budget 3%) | ECO sign-off `eco-1`, all checks but DRC, LVS, coverage and mutants (runs/eco_round1.rst) | timing met; whole ECO sign-off not run |
 | tile interval | at most 6,400 cycles | 6,246 | bench `workload` (`FIGURE tile_cycles`) | met |
 | row interval | at most 207,500 cycles | 199,872 | bench `workload` (`FIGURE row_cycles`) | met |
 | insertion delay | at most 3.0 ns (plan 2.7 ns) | clk registers 1.77 to 2.49 ns, slow corner | `make check-clocks`, routed base | met |
 | SRAM clock tap | about 0.8 ns ahead | 0.73 to 0.90 ns ahead | flow/cts.tcl report, routed base | met |
-| static IR drop | 3% per rail (2% for this level) | VDD 0.10%, VSS 0.11% | base-1 | met |
+| static IR drop | 3% per rail (2% for this level) | VDD 0.10%, VSS 0.11% | base-2 | met |
 | outline | rectangle 1.2:1, 52% start | core 2,374 x 1,981 um (1.199:1), 51.9% at the floorplan | `make check-floorplan` | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-1 routing, `make check-floorplan` | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-2 routing, `make check-floorplan` | met |
 | cells | about 35,000 (ceiling 70,000 planned) | 70,511 synthesized, 83,294 placed instances | synthesis log, placement | open: twice the estimate, see runs/mesh_units.rst |
-| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | base-1 | open, see signoff/pending |
-| coverage | 90% lines and branches | passed | base-1 | met |
+| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | base-2 | open, see signoff/pending |
+| coverage | 90% lines and branches | passed | base-2 | met |
 
-The sign-off verdict of the base is SIGNOFF OPEN: every check passes except the mutant score, which stands
-in `signoff/pending` with its cause. The design is therefore not signed off.
-Run `base-1` itself ended SIGNOFF FAIL on four checks: structure (AXI4-Lite bits that the interface leaves
-unread or constant, now listed with their reasons), mutants (pending), DRC (the kit's extra rules stopped after
-90 minutes; the main decks found nothing, and the extra rules are now left out, as at a release) and record
-(no `runs/signoff.csv` yet). Run `base-2`, with `--record`, repeats it on the same layout; see runs/runs.rst.
+The base's verdict is SIGNOFF OPEN: every check passes except the mutant score over all modules, which stands
+in `signoff/pending` with its cause. The design is therefore not signed off. The kit's extra DRC rules were left
+out, as sign-off's release leaves them out over 10,000 cells; the first whole run (`base-1`) stopped them
+after 90 minutes without an end.
 
 ## RTL freeze
 
@@ -46,8 +44,9 @@ reason from a report, a review or a failing test, and the ECO revision changes n
 
 ## What is open
 
-- The mutant score over all modules (24 of 30). Each survivor was traced through the RTL and none can be
-  caught at the ports; the reasoning is in `signoff/pending`.
+- The mutant score over all modules (24 of 30). Each survivor was traced through the RTL: five change no
+  output for any input within the specification, and the sixth changes one normaliser output by 1 LSB on a
+  few thousand of 1.6e9 inputs, which no tile reaches so far. The reasoning is in `signoff/pending`.
 - The cell count is about twice the plan's estimate. The mesh state in registers, the normaliser's CORDIC
   pipeline and the warp's interpolation were not in it.
 - The ECO revision has not had a whole sign-off run: its DRC, LVS, coverage and mutant checks were not run on
