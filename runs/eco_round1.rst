@@ -60,3 +60,48 @@ Open items
   LVS and record passes on the revision at 7.52 ns, frozen aside (25 checks, among them equiv, rtl, slack, clocks,
   gatesim, power and ir). Coverage, mutants, DRC and LVS were not judged on the revision, and record has no row
   for it in ``runs/signoff.csv``.
+
+Whole sign-off of the revision
+------------------------------
+
+``signoff run signoff/copper_dme_eco.toml --record`` (run ``eco-2``) at commit ``efada5a``, 7.52 ns, main DRC
+decks, 39 minutes::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  bench        14 of 14 items passed, 33 s
+  PASS  coverage     3 of 3 items passed, 41 s
+  PASS  structure    7 of 7 items passed, 105 s
+  PASS  crossings    4 of 4 items passed, 238 s
+  PASS  placement    3 of 3 items passed, 339 s
+  PASS  equiv        6 of 6 items passed, 376 s
+  PASS  grid         7 of 7 items passed, 452 s
+  PASS  antenna      1 of 1 items passed, 467 s
+  PASS  macros       15 of 15 items passed, 584 s
+  PASS  parasitics   3 of 3 items passed, 591 s
+  PASS  electrical   19 of 19 items passed, 591 s
+  PASS  slack        42 of 42 items passed, 623 s
+  PASS  corners      12 of 12 items passed, 628 s
+  PASS  gatesim      20 of 20 items passed, 701 s
+  PASS  exceptions   3 of 3 items passed, 1024 s
+  PASS  constrained  19 of 19 items passed, 1030 s
+  PASS  clocks       16 of 16 items passed, 1031 s
+  PASS  sdc          21 of 21 items passed, 1042 s
+  PASS  routing      6 of 6 items passed, 1120 s
+  PASS  power        4 of 4 items passed, 1217 s
+  PASS  rtl          7 of 7 items passed, 1566 s
+  PASS  ir           2 of 2 items passed, 1835 s
+  PASS  lvs          12 of 12 items passed, 2124 s
+  PASS  drc          3 of 3 items passed, 2142 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN copper_dme_eco (not signed off): 28 passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record
+
+SIGNOFF OPEN: 28 checks pass, with setup slack +0.679 ns and hold slack +0.097 ns at 7.52 ns over both modes
+and all corners, and 106.7 mW on the workload. Open are the mutant score (the same RTL and bench as the base)
+and the frozen check, which sign-off cannot judge on a revision equal to its start (a ``tool:`` row in
+``signoff/pending``; the budget script stands in).

@@ -13,6 +13,7 @@ pl-1    e29418b      placement           --             0.00 (0) ideal   --     
 rt-1    8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
 fp-alt  9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
 eco-1   9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
+eco-2   efada5a      ECO sign-off        --             +0.679 (0)       +0.097  --          0 [3]  1.93 mm2, 62%
 base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
 base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097  --          0 [3]  1.93 mm2, 62%    
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
@@ -32,6 +33,8 @@ base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097 
 - fp-alt: the two-column macro floorplan at global route, against the committed six rows (6 tracks of
   overflow, +0.165 ns after the same repair); the committed floorplan stays. Record in *Floorplan against an
   alternative at global route*.
+- eco-2: ``signoff run signoff/copper_dme_eco.toml --record``, whole; SIGNOFF OPEN on mutants and the
+  frozen check that sign-off cannot judge. Record in *ECO round 1*.
 - base-1: ``signoff run signoff/copper_dme.toml``; slack and hold are sign-off's, worst over both modes and all
   corners. Record in *Sign-off of the base revision, run 1*.
 - base-2: the same with ``--record``, main decks only; SIGNOFF OPEN on the mutant score alone. Record in

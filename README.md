@@ -20,7 +20,7 @@ Figures come from the base revision's whole sign-off run `base-2` (runs/signoff_
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | main clock, base | 7.8125 ns (128 MHz) | setup slack +0.840 ns, hold +0.097 ns, every mode and corner | base-2 | met |
-| main clock, ECO | 7.52 ns (133 MHz) | setup slack +0.679 ns, hold +0.097 ns, every mode and corner; round 1 touched 0 of 88,093 instances (budget 3%) | ECO sign-off `eco-1`, all checks but DRC, LVS, coverage and mutants (runs/eco_round1.rst) | timing met; whole ECO sign-off not run |
+| main clock, ECO | 7.52 ns (133 MHz) | setup slack +0.679 ns, hold +0.097 ns, every mode and corner; round 1 touched 0 of 88,093 instances (budget 3%) | whole ECO sign-off `eco-2` (runs/eco_round1.rst) | met; SIGNOFF OPEN on mutants and the frozen check |
 | tile interval | at most 6,400 cycles | 6,246 | bench `workload` (`FIGURE tile_cycles`) | met |
 | row interval | at most 207,500 cycles | 199,872 | bench `workload` (`FIGURE row_cycles`) | met |
 | insertion delay | at most 3.0 ns (plan 2.7 ns) | clk registers 1.77 to 2.49 ns, slow corner | `make check-clocks`, routed base | met |
@@ -49,9 +49,9 @@ reason from a report, a review or a failing test, and the ECO revision changes n
   few thousand of 1.6e9 inputs, which no tile reaches so far. The reasoning is in `signoff/pending`.
 - The cell count is about twice the plan's estimate. The mesh state in registers, the normaliser's CORDIC
   pipeline and the warp's interpolation were not in it.
-- The ECO revision has not had a whole sign-off run: its DRC, LVS, coverage and mutant checks were not run on
-  it, and sign-off cannot judge it as frozen because round 1 changed nothing (a `tool:` row in
-  `signoff/pending`; `scripts/eco_budget.py` stands in). Its GDS is byte-identical to the base's.
+- The ECO revision's whole sign-off (`eco-2`) is SIGNOFF OPEN on the same mutant score and on the frozen
+  check, which sign-off cannot judge because round 1 changed nothing (a `tool:` row in `signoff/pending`;
+  `scripts/eco_budget.py` stands in). Its GDS is byte-identical to the base's.
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as sign-off's release does over 10,000
   cells.
 
