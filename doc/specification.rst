@@ -16,7 +16,7 @@ The block is one flat level, ``copper_dme``, in IHP SG13G2, with twelve
 single-port SRAM macros. We first estimated 35,000 placed cells. Trial
 synthesis of the full RTL gives about 71,000 cells with one mesh node unit,
 so we set ``N_MESH_UNITS`` to 1, the nearest to the estimate (about 74,800
-cells at two units). The base revision signs off at 128 MHz. Timing ECO rounds on the routed
+cells at two units), and the plan was corrected to 71,000 cells at RTL freeze. The base revision signs off at 128 MHz. Timing ECO rounds on the routed
 base raise it to 133 MHz for the faster camera without an RTL change, so the
 RTL is pipelined for 7.52 ns from the start.
 

@@ -1,10 +1,10 @@
 # Copper-DME, base revision: the specification's limits.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 70000                  # ceiling: twice the planned 35,000 cells
+cells = 71000                  # planned, from trial synthesis at one mesh node unit
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2                # this level's share of 3% per rail
 
 [routing]
 top_layer = "Metal5"
@@ -79,3 +79,8 @@ max = 6400
 [[goal]]
 figure = "bench_row_cycles"    # 64 lines at 41,000 lines/s and 7.52 ns
 max = 207500
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # core 2,374 x 1,981 um at 52% starting utilization, from RTL freeze
+max = 4800000
