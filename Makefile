@@ -7,8 +7,10 @@ SDC := constraints/copper_dme_func.sdc constraints/copper_dme_shift.sdc
 SDC_FLOW := constraints/copper_dme_func.sdc
 SIGNOFF := signoff/copper_dme.toml
 
-# Repair works to the ECO period while sign-off reads the base period from the constraints.
-REPAIR_PERIOD_NS := 7.52
+# Synthesis and the layout's repair each work to a period of their own; sign-off reads the base period from the
+# constraints.
+SYNTH_PERIOD_NS ?= 7.52
+REPAIR_PERIOD_NS ?= 7.8125
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -23,10 +25,12 @@ all: place
 # A stage runs again only when the content of its inputs or its settings changes: each stage depends on a
 # stamp that holds one hash of its inputs, and the stamp is rewritten only when that hash differs.
 STAMP_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) repair=$(REPAIR_PERIOD_NS)
+SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) synth=$(SYNTH_PERIOD_NS)
 
+# $(call content_stamp,STAMP,INPUTS[,SETTINGS])
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "$(STAMP_SETTINGS)"; } | sha256sum > $(1).new
+	@{ sha256sum $(2); echo "$(or $(3),$(STAMP_SETTINGS))"; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
@@ -37,11 +41,11 @@ LAYOUT_ENV = RESULTS=$(RESULTS) NETLIST=$(RESULTS)/synth.v SDC_FILE=$(abspath $(
 SYNTH_INPUTS = $(RTL) $(SDC_FLOW) tools/synth.tcl
 
 $(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS))
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
-	CLK_PERIOD_NS=$(REPAIR_PERIOD_NS) $(call synthesize,$(RESULTS),$(SDC_FLOW),$(RTL)) > $(BUILD)/logs/synth.log 2>&1 \
+	CLK_PERIOD_NS=$(SYNTH_PERIOD_NS) $(call synthesize,$(RESULTS),$(SDC_FLOW),$(RTL)) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -h "^cells\|^registers\|^area\|^worst" $(BUILD)/logs/synth.log
 
