@@ -1,4 +1,4 @@
-"""Draws a placed or routed DEF as a PNG: macros, and cells coloured by the unit that owns them."""
+import collections
 import re
 import struct
 import sys
@@ -15,6 +15,7 @@ UNIT_COLOURS = {
     "u_regs": (240, 230, 80),
     "u_bridge": (240, 230, 80),
 }
+CLOCK = (80, 220, 230)
 OTHER = (120, 120, 120)
 MACRO = (200, 200, 215)
 BACKGROUND = (20, 20, 20)
@@ -29,6 +30,44 @@ def macro_sizes(lef_paths):
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+# Synthesis names every gate by a number, so a gate takes the unit of the registers and unit cells that it is wired
+# to, spreading out from the registers for a few steps. Clock, reset, scan-enable and other wide nets carry no unit.
+def cell_units(text):
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    pins = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
+    neighbours = collections.defaultdict(list)
+    for net in section.split(";"):
+        head = net[:net.find("+")] if "+" in net else net
+        if "USE CLOCK" in net:
+            continue
+        members = [name.replace("\\", "") for name in pins.findall(head) if name != "PIN"]
+        if len(members) < 2 or len(members) > 24:
+            continue
+        for member in members:
+            neighbours[member].extend(other for other in members if other != member)
+    units = {}
+    for name in neighbours:
+        prefix = name.split(".")[0]
+        if prefix in UNIT_COLOURS and "." in name:
+            units[name] = prefix
+    frontier = list(units)
+    for _ in range(6):
+        votes = collections.defaultdict(collections.Counter)
+        for name in frontier:
+            for other in neighbours[name]:
+                if other not in units:
+                    votes[other][units[name]] += 1
+        frontier = []
+        for name, counter in votes.items():
+            units[name] = counter.most_common(1)[0][0]
+            frontier.append(name)
+    return units
+
+
+def is_clock_cell(name, master):
+    return name.startswith(("clkbuf", "cfg_clk_balance")) or name.endswith(("_clock", "_gate")) or "slgcp" in master
 
 
 def write_png(path, image):
@@ -55,6 +94,7 @@ def main(def_path, png_path, *lef_paths):
     image = np.zeros((height, width, 3), dtype=np.uint8)
     image[:, :] = BACKGROUND
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    owners = cell_units(text)
 
     # Macros first, then cells over the free area
     pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -62,8 +102,10 @@ def main(def_path, png_path, *lef_paths):
     columns = int(die[2] / tile) + 1
     rows = int(die[3] / tile) + 1
     area = np.zeros((rows, columns))
-    votes = np.zeros((rows, columns, len(UNIT_COLOURS) + 1))
+    votes = np.zeros((rows, columns, len(UNIT_COLOURS) + 2))
     unit_index = {unit: index for index, unit in enumerate(UNIT_COLOURS)}
+    clock_index = len(UNIT_COLOURS)
+    other_index = len(UNIT_COLOURS) + 1
     for match in pattern.finditer(section):
         name, master, x, y, _ = match.groups()
         if master not in sizes or master.startswith("sg13g2_fill"):
@@ -77,14 +119,23 @@ def main(def_path, png_path, *lef_paths):
         row = int(int(y) / units / tile)
         column = int(int(x) / units / tile)
         area[row, column] += w * h
-        unit = name.replace("\\", "").split(".")[0]
-        votes[row, column, unit_index.get(unit, len(UNIT_COLOURS))] += 1
+        name = name.replace("\\", "")
+        if is_clock_cell(name, master):
+            index = clock_index
+        elif name in owners:
+            index = unit_index[owners[name]]
+        else:
+            index = other_index
+        votes[row, column, index] += w * h
 
-    # Each 10 um tile takes the colour of the unit owning most of its named registers, and a brightness that follows
-    # its cell density
-    palette = np.array(list(UNIT_COLOURS.values()) + [OTHER], dtype=float)
-    named = votes[:, :, :len(UNIT_COLOURS)]
-    owner = np.where(named.sum(axis=2) > 0, named.argmax(axis=2), len(UNIT_COLOURS))
+    # TILE COLOURS
+    # Each 10 um tile takes the colour of the group holding most of its cell area, and a brightness that follows
+    # its cell density.
+    palette = np.array(list(UNIT_COLOURS.values()) + [CLOCK, OTHER], dtype=float)
+    owner = votes.argmax(axis=2)
+    shares = votes.sum(axis=(0, 1)) / votes.sum()
+    groups = list(UNIT_COLOURS) + ["clock tree", "no unit"]
+    print("cell area by group: " + ", ".join(f"{group} {share:.1%}" for group, share in zip(groups, shares)))
     density = np.clip(area / (tile * tile), 0.0, 1.0)
     for row in range(rows):
         for column in range(columns):
