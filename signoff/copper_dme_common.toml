@@ -53,7 +53,9 @@ reason = "the scan flops are swapped in after the floorplan and stitched into ei
 
 # POWER
 # The top's TopMetal2 rails cross the TopMetal1 straps of each net every 151.2 um (VDD and VSS rails alternate
-# every 75.6 um); each crossing is a feed point.
+# every 75.6 um); each crossing is a feed point. The two source lists are generated from the power grid's DEF by
+# scripts/power_sources.py (python3 scripts/power_sources.py build/copper_dme/2_2_pdn.def) and are written again
+# whenever the grid or the outline moves.
 [power]
 mode = "func"
 sources.VDD = [
