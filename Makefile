@@ -54,8 +54,8 @@ synth: $(BUILD)/synth.v
 # LAYOUT STAGES
 # $(call layout_stage,NAME,SCRIPT,INPUT)
 define layout_stage
-$(BUILD)/stamps/$(1): $(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW) FORCE
-	$$(call content_stamp,$$@,$(3) flow/$(2).tcl flow/common.tcl $(SDC_FLOW))
+$(BUILD)/stamps/$(1): $(3) flow/$(2).tcl flow/common.tcl $(SDC) FORCE
+	$$(call content_stamp,$$@,$(3) flow/$(2).tcl flow/common.tcl $(SDC))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(BUILD)/logs

@@ -1,6 +1,8 @@
 # KIT
-# Layouts use the flow platform's LEF views, which sign-off reads too (its technology LEF names the top via
-# rules differently from the kit's); timing uses the kit's Liberty.
+# Layouts and cell timing use the flow platform's LEF and Liberty views, which sign-off reads too. Its technology
+# LEF names the top via rules differently from the kit's, and the kit's later Liberty release gives each input pin
+# a range of loads, which times late edges slower and early ones faster than sign-off does. The SRAMs' views
+# come from the kit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -33,7 +35,7 @@ proc read_libraries {} {
   define_corners {*}[dict keys $corner_libs]
   dict for {corner names} $corner_libs {
     lassign $names cells macro_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty -corner $corner $platform/lib/$cells.lib
     foreach macro $macro_names {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
     }
@@ -49,8 +51,7 @@ proc load_stage {name} {
 # CONSTRAINTS
 # A constraint whose object query finds nothing is an error here, not a warning: get_* are wrapped while the
 # SDC is read.
-proc read_constraints {} {
-  global results
+proc read_strict_sdc {file args} {
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {
     rename ::$query ::strict_$query
@@ -62,7 +63,7 @@ proc read_constraints {} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  set failed [catch {read_sdc {*}$args $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::strict_$query ::$query
@@ -70,13 +71,72 @@ proc read_constraints {} {
   if {$failed} {
     error $message
   }
+}
 
-  # Scan enable stays free in the flow, so that shift paths get hold repair too; sign-off holds it per mode.
-  # test_mode keeps its functional value, since the reset bypass would otherwise put the port in front of
-  # every reset pin at the functional period.
-  unset_case_analysis [get_ports scan_en]
-
+# The functional constraints alone, for the steps ahead of timing repair and for the timing models.
+proc read_constraints {} {
+  read_strict_sdc $::env(SDC_FILE)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# MODES
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+set modes [list func $constraints/copper_dme_func.sdc shift $constraints/copper_dme_shift.sdc]
+
+proc corner_files {corner} {
+  global kit platform corner_libs macro_names
+  lassign [dict get $corner_libs $corner] cells macro_corner
+  set files [list $platform/lib/$cells.lib]
+  foreach macro $macro_names {
+    lappend files $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+  }
+  return $files
+}
+
+# read_modes ?{slow SPEF fast SPEF}?: modes func and shift at each corner; SPEF max RC for slow, min RC for fast.
+proc read_modes {{parasitics {}}} {
+  global corner_libs modes
+
+  # SCENES
+  # The corners' own scenes (slow, fast) time func, and shift gets shift_slow and shift_fast.
+  set_mode func
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set_mode shift
+  foreach corner [dict keys $corner_libs] {
+    if {"shift_$corner" ni $scenes} {
+      define_scene shift_$corner -mode shift -liberty [corner_files $corner]
+    }
+  }
+
+  # PARASITICS
+  # Read ahead of the constraints, since the port budgets count from the mean register latency on these wires.
+  dict for {corner file} $parasitics {
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $file
+    }
+  }
+
+  dict for {mode file} $modes {
+    set_mode $mode
+    read_strict_sdc $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Worst and total negative slack of each scene, setup and hold.
+proc report_scenes {file} {
+  set channel [open $file a]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $channel [format "%-10s %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $name \
+      [sta::scene_mode_name $scene] [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+  close $channel
 }
 
 proc check_constraints {stage} {

@@ -274,8 +274,9 @@ set_dont_touch $taps
 estimate_parasitics -placement
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the mean register latency, which the taps and the balance have moved.
-read_constraints
+# Port budgets count from the mean register latency, which the taps and the balance have moved. Both modes
+# are read from here on.
+read_modes
 estimate_parasitics -placement
 
 proc report_tree {file} {
@@ -298,8 +299,8 @@ report_tree $results/4_cts.tree_before.txt
 repair_design
 
 # TIMING REPAIR
-# The constraints give the ECO period (7.52 ns). Hold is repaired at both corners with 0.1 ns in hand, which
-# the SRAM inputs need against their hold times.
+# Setup and hold are repaired in func and shift at both corners. Hold keeps 0.1 ns in hand, which the SRAM
+# inputs need against their hold times.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
@@ -321,6 +322,7 @@ puts $channel "period $::env(CLK_PERIOD_NS)"
 puts $channel "setup wns [sta::format_time [sta::worst_slack_cmd max] 3] tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $channel "hold wns [sta::format_time [sta::worst_slack_cmd min] 3] tns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
 close $channel
+report_scenes $results/4_cts.slack.txt
 report_design_area >> $results/4_cts.slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/4_cts.limits.txt
 

@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_route
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
@@ -19,9 +18,7 @@ write_abstract_lef -bloat_occupied_layers $results/copper_dme.lef
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
-}
+read_modes [list slow $results/6_final.spef fast $results/6_final.spef]
 
 # TIMING ON EXTRACTED WIRES
 # Repair worked to the ECO period; the base period is read from the constraints without CLK_PERIOD_NS.
@@ -34,14 +31,14 @@ proc report_period {file label} {
 }
 file delete $results/6_final.slack.txt
 report_period $results/6_final.slack.txt $::env(CLK_PERIOD_NS)
+report_scenes $results/6_final.slack.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $results/6_final.paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $results/6_final.hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/6_final.limits.txt
 
 set repair_period $::env(CLK_PERIOD_NS)
 unset ::env(CLK_PERIOD_NS)
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
 report_period $results/6_final.slack.txt 7.8125
 set ::env(CLK_PERIOD_NS) $repair_period
 report_design_area >> $results/6_final.slack.txt

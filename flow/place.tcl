@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_2_stitch
-read_constraints
+read_modes
 
 # SETTINGS
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -19,7 +19,7 @@ repair_design
 detailed_placement
 
 # TIMING REPAIR
-# The constraints are read at the ECO period (7.52 ns), so that the base leaves the ECO rounds only sizing.
+# Setup is repaired in both modes at both corners, func at CLK_PERIOD_NS.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
 detailed_placement
@@ -33,6 +33,7 @@ check_supplies
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $results/3_3_place.paths.txt
 report_wns > $results/3_3_place.slack.txt
 report_tns >> $results/3_3_place.slack.txt
+report_scenes $results/3_3_place.slack.txt
 report_design_area >> $results/3_3_place.slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_3_place.limits.txt
 

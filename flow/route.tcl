@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_cts
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
 
 # SETTINGS
 # Metal1 holds the cells' pins and rails; signals route on Metal2 to Metal5, clocks too.
@@ -26,6 +25,10 @@ file delete $results/5_route.slack.txt
 # GLOBAL ROUTE
 global_route -congestion_report_file $results/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets count from the register latencies on the routes.
+read_modes
+estimate_parasitics -global_routing
 report_slack $results/5_route.slack.txt "global route"
 
 # REPAIR AT GLOBAL ROUTE
@@ -44,6 +47,7 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   estimate_parasitics -global_routing
   report_slack $results/5_route.slack.txt "global route, repaired"
 }
+report_scenes $results/5_route.slack.txt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -13,7 +13,7 @@ read_lef $cell_lef
 foreach macro $macro_names {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $platform/lib/$cells.lib
 foreach macro $macro_names {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }

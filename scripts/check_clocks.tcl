@@ -25,7 +25,7 @@ foreach macro $macro_names {
 define_corners {*}[dict keys $corner_libs]
 dict for {corner names} $corner_libs {
   lassign $names cells macro_corner
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$cells.lib
   foreach macro $macro_names {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
   }
