@@ -80,7 +80,9 @@
       "+test=tiles +seed=7",
       "+test=uniform +seed=8",
       "+test=control +seed=9",
-      "+test=lane_one +seed=10"
+      "+test=lane_one +seed=10",
+      "+test=normalizer +seed=11",
+      "+test=buffers +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

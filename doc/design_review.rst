@@ -11,9 +11,8 @@ are part of *Copper-DME specification* and *Copper-DME interface*.
 
 The last column names the testbench run or flow run that covers each
 finding. Runs of the top-level testbench are named by their test case. All
-ten of them pass in Verilator on the RTL with one mesh node unit, and again
-in sign-off's bench check, which measures 99.6% of lines and 98.9% of
-branches covered. Write-queue
+twelve of them pass on the RTL with one mesh node unit in sign-off's bench
+check, which measures 99.6% of lines and 98.9% of branches covered. Write-queue
 overflow cannot be seen at the ports and is covered by assertions in the RTL
 instead.
 
@@ -253,7 +252,8 @@ the RTL of its unit was final.
      - low
      - The newer row start replaces the pending fit. The older one never
        runs and does not count as a previous fit.
-     - not yet covered
+     - not yet covered, because the reference model runs every fit at its
+       row start and cannot give the outputs of a replaced fit
    * - M3
      - If ``fit_busy`` rose a cycle after the latest row-start row changed,
        the warp could decide on a window before that frame's fit commits and
@@ -268,14 +268,17 @@ the RTL of its unit was final.
      - low
      - The signed 10-bit distance makes 512 count as earlier, and the scan
        tile is released.
-     - not yet covered
+     - ``stream_errors`` (scan tile of row 522 ahead of C(10, 0), released
+       with one pairing drop)
    * - M5
      - A larger LANE_TILES without a ``clk`` reset makes the warp and the
        ``mn_`` reader use FM columns that no fit wrote.
      - medium
      - No change in the RTL. LANE_TILES is changed only after a ``clk``
        reset, before the first tile.
-     - not yet covered
+     - testbench check in every run (a tile that starts with LANE_TILES
+       other than at the first tile after the last ``clk`` reset fails),
+       ``lane_one`` (lane widened from 1 to 3 tiles after a ``clk`` reset)
    * - M6
      - The warp interpolated between mesh rows over 32 lines, but tile rows
        are 64 lines apart, so the y gradient of the displacement was applied

@@ -304,6 +304,44 @@ module copper_dme_tb;
     u_axi.skew = period * 0.2;
   end
 
+  // LANE WIDTH RULE
+  // LANE_TILES may change only after a clk reset and before the first tile that follows it. The first tag
+  // after a clk reset is discarded, so the lane width is taken at the first tag change on st_ after it.
+  localparam logic [11:0] LANE_TILES_ADDRESS = 12'h008;
+
+  int          lane_written;    // as last written, 32 after a cfg_clk reset
+  int          lane_in_use;     // 0 until the first tile after a clk reset
+  bit          st_tag_seen;
+  logic [15:0] st_last_tag;
+
+  initial begin
+    lane_written = 32;
+    lane_in_use = 0;
+    st_tag_seen = 1'b0;
+    st_last_tag = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      lane_written = 32;
+    end
+    if (!rst_n) begin
+      lane_in_use = 0;
+      st_tag_seen = 1'b0;
+    end else if (st_valid === 1'b1 && st_ready === 1'b1) begin
+      if (st_tag_seen && st_tag != st_last_tag) begin
+        if (lane_in_use == 0) begin
+          lane_in_use = lane_written;
+        end else if (lane_written != lane_in_use) begin
+          fail($sformatf("LANE_TILES is %0d at tile %h, but tiles since the last clk reset ran with %0d",
+                         lane_written, st_tag, lane_in_use));
+        end
+      end
+      st_tag_seen = 1'b1;
+      st_last_tag = st_tag;
+    end
+  end
+
   // HELPERS
   task automatic fail(input string text);
     errors++;
@@ -373,6 +411,7 @@ module copper_dme_tb;
     if (aborted) $display("INFO write to register %h cut by reset", word_a[11:0]);
     else if (timed_out) fail($sformatf("write of %h to register %h got no response", value, word_a[11:0]));
     else if (response != 2'b00) fail($sformatf("write to register %h answered %0d", word_a[11:0], response));
+    else if (word_a[11:0] == LANE_TILES_ADDRESS) lane_written = (value == 0 || value > 32) ? 32 : int'(value);
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] value, output bit aborted);

@@ -317,6 +317,44 @@ def peak_position(scene, row, col):
     return int(px), int(py)
 
 
+def cordic_late_turn(pr, pi, mag_floor=model.DEFAULTS["MAG_FLOOR"]):
+    """Unit bins as the model gives them, and as they come out when x after CORDIC iteration 13 is one lower
+    in the bins whose iteration 13 turned with y >= 0. Only x's multiples of 2^14 reach the last turn."""
+    pr = np.asarray(pr, dtype=np.int64)
+    pi = np.asarray(pi, dtype=np.int64)
+    magnitude = np.maximum(np.abs(pr), np.abs(pi))
+    zero = (magnitude == 0) | (magnitude < (int(mag_floor) & 0xFFFFFFFF))
+    _, exponent = np.frexp(np.where(magnitude > 0, magnitude, 1).astype(np.float64))
+    shift = exponent.astype(np.int64) - 15
+    x = np.where(shift >= 0, pr >> np.maximum(shift, 0), pr << np.maximum(-shift, 0))
+    y = np.where(shift >= 0, pi >> np.maximum(shift, 0), pi << np.maximum(-shift, 0))
+    flip = x < 0
+    x = np.where(flip, -x, x)
+    y = np.where(flip, -y, y)
+    u = np.full_like(x, model.CORDIC_START)
+    v = np.zeros_like(x)
+    for i in range(13):
+        d = np.where(y >= 0, 1, -1)
+        x, y = x + d * (y >> i), y - d * (x >> i)
+        u, v = u - d * (v >> i), v + d * (u >> i)
+
+    units = []
+    for lower in (0, 1):
+        d = np.where(y >= 0, 1, -1)
+        x13 = x + d * (y >> 13) - lower * (y >= 0)
+        y13 = y - d * (x >> 13)
+        u13, v13 = u - d * (v >> 13), v + d * (u >> 13)
+        d = np.where(y13 >= 0, 1, -1)
+        y14 = y13 - d * (x13 >> 14)
+        u14, v14 = u13 - d * (v13 >> 14), v13 + d * (u13 >> 14)
+        d = np.where(y14 >= 0, 1, -1)
+        u15, v15 = u14 - d * (v14 >> 15), v14 + d * (u14 >> 15)
+        u15 = np.where(flip, -u15, u15)
+        v15 = np.where(flip, -v15, v15)
+        units.append((np.where(zero, 0, u15), np.where(zero, 0, v15)))
+    return units
+
+
 def require(condition, text):
     if not condition:
         raise AssertionError(text)
@@ -592,6 +630,15 @@ def case_stream_errors():
     case.write("ERRORS", ALL_ERRORS)
     case.read("ERRORS", 0)
     case.irq()
+
+    # a scan tile 512 rows after C(10, 0): the pair is later in neither direction, so the scan tile goes
+    drops = case.block.drop_count
+    case.send(scan_tile(scene, 10 + 512, 0) + frames(scene, range(10, 13), lane))
+    case.go()
+    require(("drop", "pair st %04x" % model.make_tag(10 + 512, 0)) in
+            [entry[:2] for entry in case.block.log if entry[0] == "drop"], "scan tile 512 rows on released")
+    require(case.block.drop_count == drops + 1, "one pairing drop")
+    case.drain()
     return case
 
 
@@ -716,7 +763,7 @@ def case_control(in_flight=True):
 
 
 def case_lane_one():
-    """One tile a row, where every node has one or two neighbours."""
+    """One tile a row, where every node has one or two neighbours, then three tiles a row after a clk reset."""
     lane = 1
     case = Case("lane_one", 700000)
     case.power_on(phase=1)
@@ -744,6 +791,59 @@ def case_lane_one():
     case.wait(16)
     case.hold("rw")
     case.drain()
+
+    # a wider lane only after a clk reset, before its first tile
+    wide = 3
+    case.reset("clk", 4)
+    case.start({"LANE_TILES": wide})
+    case.send(frames(scene, range(20, 26), wide))
+    case.drain()
+    return case
+
+
+def case_normalizer():
+    """A tile whose spectrum takes the last CORDIC turn of one bin at its threshold."""
+    lane = 4
+    case = Case("normalizer", 700000)
+    scene = TileScene(shift=(1.25, -0.5), seed=8)
+
+    # grey noise on 21 pixels of scan tile (5, 2) moves one bin onto the corner
+    noise = [(2, 14, 2), (7, 4, -2), (8, 1, 1), (9, 5, 2), (9, 17, 1), (12, 23, -2), (13, 14, 2), (14, 23, -1),
+             (15, 19, 2), (17, 6, 1), (18, 5, -2), (18, 26, -2), (19, 27, -1), (21, 27, 1), (23, 16, -1),
+             (24, 14, 2), (24, 28, 1), (26, 25, -1), (29, 2, -1), (30, 10, -1), (31, 12, -1)]
+    tile = scene.scan_tile(5, 2).copy()
+    for y, x, step in noise:
+        tile[y, x] += step
+    window = scene.reference_window(5, 2)
+    scene.custom[(5, 2)] = (tile, window)
+    cross = model.cross_power(*model.forward_2d(tile), *model.forward_2d(model.window_centre(window)))
+    shifts = [model.peak_fit(model.inverse_2d(*unit)[0]) for unit in cordic_late_turn(*cross)]
+    require(shifts[0] == raw_shift_of(scene, 5, 2), "tile (5, 2) through the model's normaliser")
+    require(shifts[0][:2] != shifts[1][:2], "the last turn of tile (5, 2) moves its raw shift")
+
+    # a high LAMBDA keeps the raw shift's last bit in the committed mesh row
+    case.power_on()
+    case.start({"LANE_TILES": lane, "LAMBDA": 4000})
+    case.send(frames(scene, range(0, 9), lane))
+    case.drain()
+    return case
+
+
+def case_buffers():
+    """wr_ready held low at the end of warped windows while the West goes on sending, so that both warp-window
+    buffers fill behind the window in progress."""
+    lane = 3
+    case = Case("buffers", 900000)
+    scene = scenes.textured_scene(seed=13)
+    case.power_on()
+    case.start({"LANE_TILES": lane})
+    case.send(frames(scene, range(0, 10), lane))
+    for window in range(1, 5):
+        beat = 128 * window - 6
+        case.op("EAST_HOLD", COUNTER["wr"], beat, 30000, comment="wr_ held before beat %d" % beat)
+        case.wait_count("wr", beat + 1)
+    case.drain()
+    require(len(case.block.wr_beats) >= 5 * 128, "five warped windows")
     return case
 
 
@@ -758,6 +858,8 @@ CASES = {
     "uniform": case_uniform,
     "control": case_control,
     "lane_one": case_lane_one,
+    "normalizer": case_normalizer,
+    "buffers": case_buffers,
 }
 
 

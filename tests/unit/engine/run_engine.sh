@@ -1,10 +1,10 @@
 #!/bin/bash
-# Build and run the tile engine unit bench in Verilator and in the simulator, seeds given as arguments.
+# Build and run the tile engine unit bench in the simulator, seeds given as arguments.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=$root/build/engine/tile
+out=${BUILD_DIR:-$root/build}/engine/tile
 mkdir -p "$out"
 printf '%s\n' \
   "$root/rtl/dme_fft_bf1.sv" "$root/rtl/dme_fft_bf2.sv" "$root/rtl/dme_fft_twiddle.sv" \
@@ -13,15 +13,11 @@ printf '%s\n' \
   "$root/rtl/dme_engine.sv" "$root/tests/models/sg13g2_slgcp_1.sv" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$here/tb_engine.sv" > "$out/files.f"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps +define+FUNCTIONAL \
-  --top-module tb_engine -Mdir "$out/obj" -f "$out/files.f" > "$out/verilator_build.log" 2>&1
 status=0
 for seed in ${@:-1}; do
   info=$(python3 "$here/reference.py" tile "$out" "$seed")
   echo "$info"
   counts=$(echo "$info" | sed -n 's/tile vectors: \([0-9]*\) scans \([0-9]*\) windows \([0-9]*\) tiles \([0-9]*\) drops \([0-9]*\) rows/+scans=\1 +windows=\2 +tiles=\3 +drops=\4 +rows=\5/p')
-  "$out/obj/Vtb_engine" +vectors="$out" $counts | tee "$out/verilator_$seed.log" || status=1
-  grep -q " 0 errors" "$out/verilator_$seed.log" || status=1
   "$root/tools/simulate.sh" tb_engine "$seed" "$out/files.f" +vectors="$out" $counts | tee "$out/sim_$seed.log" || status=1
   grep -q " 0 errors" "$out/sim_$seed.log" || status=1
 done

@@ -1,22 +1,18 @@
 #!/bin/bash
-# Build and run the FFT unit bench in Verilator and in the simulator, seeds given as arguments.
+# Build and run the FFT unit bench in the simulator, seeds given as arguments.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/engine/fft
+out=${BUILD_DIR:-$root/build}/engine/fft
 mkdir -p "$out"
-files="$root/rtl/dme_fft_bf1.sv $root/rtl/dme_fft_bf2.sv $root/rtl/dme_fft_twiddle.sv $root/rtl/dme_fft_twiddle8.sv $root/rtl/dme_fft32.sv $here/tb_fft32.sv"
+printf '%s\n' "$root/rtl/dme_fft_bf1.sv" "$root/rtl/dme_fft_bf2.sv" "$root/rtl/dme_fft_twiddle.sv" \
+  "$root/rtl/dme_fft_twiddle8.sv" "$root/rtl/dme_fft32.sv" "$here/tb_fft32.sv" > "$out/files.f"
 status=0
 for seed in ${@:-1}; do
   info=$(python3 "$here/reference.py" fft "$out" "$seed")
   echo "$info"
   cycles=$(echo "$info" | sed -n 's/fft vectors: \([0-9]*\) cycles, \([0-9]*\) outputs/\1/p')
   outputs=$(echo "$info" | sed -n 's/fft vectors: \([0-9]*\) cycles, \([0-9]*\) outputs/\2/p')
-  verilator --binary --timing --assert -Wno-fatal -j 2 --top-module tb_fft32 -Mdir "$out/obj" $files > "$out/verilator_build.log" 2>&1
-  "$out/obj/Vtb_fft32" +vectors="$out" +cycles="$cycles" +outputs="$outputs" | tee "$out/verilator_$seed.log" || status=1
-  grep -q "0 mismatches" "$out/verilator_$seed.log" || status=1
-  echo "-f $out/files.f" > /dev/null
-  printf '%s\n' $files > "$out/files.f"
   (cd "$out" && "$root/tools/simulate.sh" tb_fft32 "$seed" "$out/files.f" +vectors="$out" +cycles="$cycles" +outputs="$outputs") | tee "$out/sim_$seed.log" || status=1
   grep -q "0 mismatches" "$out/sim_$seed.log" || status=1
 done

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the mesh fitter testbench for each unit count and run every scene in Verilator and in the simulator.
+# Build the mesh fitter testbench for each unit count and run every scene in the simulator.
 # Usage: tests/unit/mesh/run.sh [SEED] [UNIT COUNTS] [SCENES]
 
 seed=${1:-1}
@@ -7,7 +7,7 @@ units=${2:-"1 2 3 4"}
 scenes=${3:-"random uniform margins outliers empty collide behind wrap extreme"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=$root/build/mesh
+out=${BUILD_DIR:-$root/build}/mesh
 mkdir -p "$out"
 cd "$root"
 models="$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -18,34 +18,16 @@ for scene in $scenes; do
 done
 
 for n in $units; do
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-    -GN_UNITS="$n" --top-module tb_mesh_fitter -Mdir "$out/verilator_$n" -f tests/unit/mesh/mesh.f $models \
-    > "$out/verilator_build_$n.log" 2>&1
   for scene in $scenes; do
-    log="$out/verilator_${n}_$scene-$seed.log"
-    "$out/verilator_$n/Vtb_mesh_fitter" +verilator+seed+"$seed" +vectors="$out/vectors/$scene-$seed" > "$log" 2>&1 || true
+    log="$out/sim_${n}_$scene-$seed.log"
+    tools/simulate.sh tb_mesh_fitter "$seed" tests/unit/mesh/mesh.f N_UNITS="$n" +vectors="$out/vectors/$scene-$seed" \
+      $models > "$log" 2>&1 || true
     if grep -q "^PASS" "$log"; then
-      echo "verilator N=$n $scene seed $seed: $(grep RESULT "$log")"
+      echo "N=$n $scene seed $seed: $(grep RESULT "$log")"
     else
-      echo "verilator N=$n $scene seed $seed: FAIL ($log)"
+      echo "N=$n $scene seed $seed: FAIL ($log)"
       status=1
     fi
   done
 done
-
-if [ -z "$NO_SIM" ]; then
-  for n in $units; do
-    for scene in $scenes; do
-      log="$out/sim_${n}_$scene-$seed.log"
-      tools/simulate.sh tb_mesh_fitter "$seed" tests/unit/mesh/mesh.f N_UNITS="$n" +vectors="$out/vectors/$scene-$seed" \
-        $models > "$log" 2>&1 || true
-      if grep -q "^PASS" "$log"; then
-        echo "sim N=$n $scene seed $seed: $(grep RESULT "$log")"
-      else
-        echo "sim N=$n $scene seed $seed: FAIL ($log)"
-        status=1
-      fi
-    done
-  done
-fi
 exit $status

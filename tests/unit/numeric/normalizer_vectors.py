@@ -12,6 +12,13 @@ import numeric_reference as ref
 EDGES = [-32768, -32767, -16385, -16384, -256, -255, -129, -128, -1, 0, 1, 127, 128, 255, 256,
          16383, 16384, 32766, 32767]
 
+# Products whose x after CORDIC iteration 13 is a multiple of 2^14 with the last turn at its threshold,
+# the first one from bin (26, 2) of the normalizer case's noisy tile
+TURN_CORNERS = [((56, 49), (50, 124)), ((27456, -11702), (1, 0)), ((-28272, 9570), (1, 0)),
+                ((2412, -19750), (1, 0)), ((-19958, 22192), (1, 0)), ((19548, -3713), (1, 0)),
+                ((24350, -17259), (1, 0)), ((-18493, 7343), (1, 0)), ((22863, -32575), (1, 0)),
+                ((26799, -29420), (1, 0)), ((-27607, 11345), (1, 0)), ((8633, -4943), (1, 0))]
+
 
 def random_component(rng):
     bits = rng.randint(0, 16)
@@ -47,6 +54,9 @@ def vectors(rng, count):
     for sr, si, rr, ri in itertools.product(corners, repeat=4):
         cases.append(((sr, si), (rr, ri), 64))
         cases.append(((sr, si), (rr, ri), 0))
+
+    for s, r in TURN_CORNERS:
+        cases.append((s, r, 0))
 
     # edge values, each floor rule
     for _ in range(count // 8):

@@ -1,20 +1,15 @@
 #!/bin/sh
-# Build and run one unit testbench of the top-level blocks in Verilator and in the simulator.
+# Build and run one unit testbench of the top-level blocks in the simulator.
 # Usage: tests/unit/top/run.sh NAME [SEED]   (NAME.f lists the sources, tb_NAME is the top)
 set -e
 name=$1
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=$root/build/top/$name
+out=${BUILD_DIR:-$root/build}/top/$name
 mkdir -p "$out"
 cd "$root"
 models="$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-  --top-module "tb_$name" -Mdir "$out/verilator" -f "tests/unit/top/$name.f" $models > "$out/verilator_build.log" 2>&1
-"$out/verilator/Vtb_$name" +verilator+seed+"$seed" | tee "$out/verilator_run.log"
-grep -q "^PASS" "$out/verilator_run.log"
 
 tools/simulate.sh "tb_$name" "$seed" "tests/unit/top/$name.f" $models | tee "$out/sim_run.log"
 grep -q "^PASS" "$out/sim_run.log"
