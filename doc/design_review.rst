@@ -252,8 +252,10 @@ the RTL of its unit was final.
      - low
      - The newer row start replaces the pending fit. The older one never
        runs and does not count as a previous fit.
-     - not yet covered, because the reference model runs every fit at its
-       row start and cannot give the outputs of a replaced fit
+     - ``lane_one`` (two fits replaced in a row). The run compares every
+       output with the model's, less the mesh rows of the replaced fits and
+       the warped windows that need them, and counts the mesh rows missing
+       from ``mn_``.
    * - M3
      - If ``fit_busy`` rose a cycle after the latest row-start row changed,
        the warp could decide on a window before that frame's fit commits and

@@ -21,6 +21,7 @@ module copper_dme_tb;
   localparam int OP_FIGURES    = 'h10;
   localparam int OP_AXI_DELAYS = 'h11;   // a = random AXI valid and ready delays
   localparam int OP_EAST_HOLD  = 'h12;   // a = stream (2 wr_, 3 mn_), b = beat, c = clk cycles of ready low
+  localparam int OP_SKIPPED    = 'h13;   // a = mesh rows missing from mn_ since the start of the run
 
   // Reset flags: bit 0 the cfg_clk phase (0 asserted after a clk edge where cfg_clk rose, 1 where it fell),
   // bit 1 background, bits 15:8 the offset after that edge in percent of the clk period, bits 31:16 clk
@@ -342,6 +343,30 @@ module copper_dme_tb;
     end
   end
 
+  // MESH ROWS MISSING FROM MN_
+  // A fit that never runs, or runs without its three raw-shift rows, commits no mesh row
+  int          mn_rows_skipped;
+  bit          mn_row_seen;
+  logic [9:0]  mn_last_row;
+
+  initial begin
+    mn_rows_skipped = 0;
+    mn_row_seen = 1'b0;
+    mn_last_row = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mn_row_seen = 1'b0;
+    end else if (mn_valid === 1'b1 && mn_ready) begin
+      if (mn_row_seen && mn_data[14:5] != mn_last_row) begin
+        mn_rows_skipped += int'(10'(mn_data[14:5] - mn_last_row - 10'd1));
+      end
+      mn_row_seen = 1'b1;
+      mn_last_row = mn_data[14:5];
+    end
+  end
+
   // HELPERS
   task automatic fail(input string text);
     errors++;
@@ -636,6 +661,14 @@ module copper_dme_tb;
         OP_EAST_HOLD: begin
           if (word_a == 2) u_wr.set_hold(word_b, word_c);
           else u_mn.set_hold(word_b, word_c);
+        end
+
+        OP_SKIPPED: begin
+          if (mn_rows_skipped != word_a) begin
+            fail($sformatf("%0d mesh rows missing from mn_, expected %0d", mn_rows_skipped, word_a));
+          end else begin
+            $display("INFO %0d mesh rows missing from mn_", mn_rows_skipped);
+          end
         end
 
         default: begin

@@ -22,7 +22,7 @@ OPERATION = {
     "END": 0x00, "WRITE": 0x01, "READ": 0x02, "POLL": 0x03, "SEGMENT": 0x04, "WAIT_DONE": 0x05,
     "RESET": 0x06, "WAIT_COUNT": 0x07, "WAIT": 0x08, "MODE": 0x09, "HOLD": 0x0A, "MEASURE": 0x0B,
     "IRQ": 0x0C, "WRITE_READ": 0x0D, "WATCHDOG": 0x0E, "WAIT_RESET": 0x0F, "FIGURES": 0x10,
-    "AXI_DELAYS": 0x11, "EAST_HOLD": 0x12,
+    "AXI_DELAYS": 0x11, "EAST_HOLD": 0x12, "SKIPPED": 0x13,
 }
 COUNTER = {"st": 0, "rw": 1, "wr": 2, "mn": 3}
 DOMAIN = {"clk": 1, "cfg": 2, "both": 3}
@@ -48,6 +48,7 @@ class Case:
         self.rw = []
         self.wr = []
         self.mn = []
+        self.replaced = set()
         self.op("WATCHDOG", watchdog, comment="clk cycles for the whole run")
 
     # PROGRAM
@@ -166,13 +167,45 @@ class Case:
         self.wait(24)
         self.go()
 
+    def replace_fit(self, row):
+        """The fit of this frame row is replaced by the next row start and never runs, which the model, running
+        every fit at its row start, cannot show. Its mesh row never comes out, and the warp drops the three
+        windows that need that row."""
+        segment = self.block.segment
+        tags = [entry[2] for entry in self.block.wr_beats if entry[0] == segment]
+        before = sum(1 for tag in tags if self.dropped(segment, tag))
+        self.replaced.add((segment, (row - 2) % model.ROWS))
+        dropped = sum(1 for tag in tags if self.dropped(segment, tag)) - before
+        require(dropped > 0 and dropped % 128 == 0, "whole warped windows on the replaced mesh row")
+        self.block.drop_count = (self.block.drop_count + dropped // 128) & 0xFFFFFFFF
+        self.block.errors |= 1 << model.ERR_WARP_DROP
+
+    def dropped(self, segment, tag):
+        return any((segment, (mesh_row(tag) + step) % model.ROWS) in self.replaced for step in (-1, 0, 1))
+
+    def expected_beats(self, segment, wr, mn):
+        """The model's wr_ and mn_ beats of a segment, (data, tag) and words, less those of replaced fits."""
+        wr = [(tag, data) for data, tag in wr if not self.dropped(segment, tag)]
+        mn = [word for word in mn if (segment, mesh_row(word)) not in self.replaced]
+        return wr, mn
+
+    def skipped(self):
+        """Check the number of mesh rows missing from mn_ so far, counted between consecutive rows of a segment."""
+        count = 0
+        for segment in range(self.block.segment + 1):
+            _, words = self.expected_beats(segment, [], [entry[1] for entry in self.block.mn_beats if entry[0] == segment])
+            rows = [mesh_row(word) for word in words]
+            count += sum((row - last - 1) % model.ROWS for last, row in zip(rows, rows[1:]) if row != last)
+        self.op("SKIPPED", count, comment="%d mesh rows missing from mn_" % count)
+
     def drain(self):
         """Wait for every expected output and for the last raw shift, then check the counters. Beats sent
         after this wait for the next go()."""
         self.pause()
         segment = self.block.segment
-        wr = sum(1 for entry in self.block.wr_beats if entry[0] == segment)
-        mn = sum(1 for entry in self.block.mn_beats if entry[0] == segment)
+        wr, mn = self.expected_beats(segment, [entry[1:] for entry in self.block.wr_beats if entry[0] == segment],
+                                     [entry[1] for entry in self.block.mn_beats if entry[0] == segment])
+        wr, mn = len(wr), len(mn)
         self.op("WAIT_DONE", 0, wr, mn, comment="beats sent, %d wr_ and %d mn_ beats seen" % (wr, mn))
         self.poll("TILE_COUNT", self.block.tile_count)
         self.poll("STATUS", 1, 0xF)
@@ -192,9 +225,9 @@ class Case:
         self.table = []
         for index, segment in enumerate(self.segments):
             wr_base, mn_base = len(self.wr), len(self.mn)
-            wr = [(tag, data) for data, tag in expected[index]["wr"]]
+            wr, mn = self.expected_beats(index, expected[index]["wr"], expected[index]["mn"])
             self.wr += wr
-            self.mn += gate_mesh_rows(expected[index]["mn"], wr)
+            self.mn += gate_mesh_rows(mn, wr)
             self.table.append([segment["st"], bounds[index + 1]["st"] - segment["st"],
                                segment["rw"], bounds[index + 1]["rw"] - segment["rw"],
                                wr_base, len(self.wr) - wr_base, mn_base, len(self.mn) - mn_base,
@@ -226,6 +259,10 @@ def write_lines(path, lines):
     path.write_text("\n".join([BANNER] + lines) + "\n")
 
 
+def mesh_row(word):
+    return (word >> 5) & 0x3FF
+
+
 def gate_mesh_rows(mn_words, wr_beats):
     """Each mesh row R waits, in comparator mode, for the last wr_ beat of warped row R - 1."""
     last_of_row = {}
@@ -234,7 +271,7 @@ def gate_mesh_rows(mn_words, wr_beats):
     gated = []
     gate = 0
     for word in mn_words:
-        row = (word >> 5) & 0x3FF
+        row = mesh_row(word)
         gate = max(gate, last_of_row.get((row - 1) % model.ROWS, 0))
         gated.append((gate, word))
     return gated
@@ -763,7 +800,8 @@ def case_control(in_flight=True):
 
 
 def case_lane_one():
-    """One tile a row, where every node has one or two neighbours, then three tiles a row after a clk reset."""
+    """One tile a row, where every node has one or two neighbours, with fits deferred and then replaced by later
+    row starts, then three tiles a row after a clk reset."""
     lane = 1
     case = Case("lane_one", 700000)
     case.power_on(phase=1)
@@ -789,8 +827,25 @@ def case_lane_one():
     case.poll("TILE_COUNT", tiles)
     case.op("EAST_HOLD", COUNTER["mn"], held, 0, comment="mn_ released")
     case.wait(16)
-    case.hold("rw")
+    case.hold("rw", case.segment_beats("rw"))
     case.drain()
+
+    # mn_ held again until five rows wait defers the fit of frame 23, and the warp waits for it with W(20, 0)
+    # and W(21, 0) in its buffers. C(24, 0) and C(25, 0) still come in ahead of W(22, 0), so rows 24 and 25
+    # start, each replacing the fit before it, and the engine stops there.
+    held = len(case.block.mn_beats)
+    case.op("EAST_HOLD", COUNTER["mn"], held, 0x7FFFFFFF, comment="mn_ held before beat %d" % held)
+    case.send(frames(scene, range(18, 23), lane))
+    tiles = case.block.tile_count + 3
+    case.send(frames(scene, range(23, 29), lane))
+    case.go()
+    case.poll("TILE_COUNT", tiles)
+    case.wait(400)
+    case.op("EAST_HOLD", COUNTER["mn"], held, 0, comment="mn_ released")
+    case.replace_fit(23)
+    case.replace_fit(24)
+    case.drain()
+    case.skipped()
 
     # a wider lane only after a clk reset, before its first tile
     wide = 3
