@@ -14,6 +14,19 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# SYNCHRONISERS
+# Timing-driven placement repairs nets as it goes. The output of a flop whose D comes from an input port (the
+# first stage of a reset synchroniser) must reach its second stage with no buffer in between, so that net is
+# left alone from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  set d [$inst findITerm D]
+  set q [$inst findITerm Q]
+  if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [llength [[$d getNet] getBTerms]] == 0} continue
+  set q [$q getNet]
+  $q setDoNotTouch 1
+  puts "synchroniser first stage [$inst getName], net [$q getName] kept"
+}
+
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 

@@ -183,7 +183,10 @@ dict for {number chain} [lsort -stride 2 -integer [dict get $chain_order]] {
     $scan_in connect $net
   }
   foreach inst $chain {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm SCD] connect $net
+    $net setDoNotTouch $kept
     set net [output_net $inst]
   }
   if {[first_stage [lindex $chain end]]} {
