@@ -25,13 +25,34 @@ $(eval $(call backend_stage,6_final,finish,$(BUILD)/5_route.odb))
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 
+# PARASITICS
+# OpenROAD's extractor writes the same SPEF as sign-off's from the same rules and via resistances; the layout
+# tool's extractor differed from it by up to 0.086 ns on the worst paths.
+FINAL_SPEF := $(foreach corner,slow typ fast,$(BUILD)/6_final_$(corner).spef)
+
+$(BUILD)/stamps/extract: $(BUILD)/6_final.odb flow/extract.tcl FORCE
+	$(call content_stamp,$@,$(BUILD)/6_final.def flow/extract.tcl)
+
+$(FINAL_SPEF) &: $(BUILD)/stamps/extract
+	RESULTS=$(RESULTS) EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_NAME=$(RESULTS)/6_final $(PINNED) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/extract.log; exit 1; }
+
+$(BUILD)/stamps/final_timing: $(FINAL_SPEF) flow/final_timing.tcl flow/common.tcl $(SDC) FORCE
+	$(call content_stamp,$@,$(FINAL_SPEF) flow/final_timing.tcl flow/common.tcl $(SDC))
+
+$(BUILD)/6_final.slack.txt: $(BUILD)/stamps/final_timing
+	$(LAYOUT_ENV) $(PINNED) $(call layout,flow/final_timing.tcl,$(BUILD)/logs/final_timing.log) \
+	  || { tail -20 $(BUILD)/logs/final_timing.log; exit 1; }
+	@cat $@
+
 # VIEWS
 # Each corner's Liberty view is written in a session of its own.
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/copper_dme_$(corner).lib)
 
-$(BUILD)/stamps/views: $(BUILD)/6_final.odb flow/views.tcl FORCE
-	$(call content_stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(SDC_FLOW))
+$(BUILD)/stamps/views: $(FINAL_SPEF) flow/views.tcl FORCE
+	$(call content_stamp,$@,$(BUILD)/6_final.odb $(FINAL_SPEF) flow/views.tcl $(SDC_FLOW))
 
 $(BUILD)/copper_dme_%.lib: $(BUILD)/stamps/views
 	@mkdir -p $(BUILD)/logs
@@ -46,21 +67,21 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds
 	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$(RESULTS)/6_final.gds \
 	  -rd top_name=copper_dme > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
-finish: $(BUILD)/6_final.odb $(VIEW_LIBS) $(BUILD)/6_final.gds
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.slack.txt $(VIEW_LIBS) $(BUILD)/6_final.gds
 
 # CLOCK CHECK
 # Insertion delay, skew and clock slew on the extracted layout, at every corner and in both modes.
 # CLOCK_CAP_NS overrides the specification's cap of 3.0 ns.
 CLOCK_MODES := func shift
 CLOCK_CAP_NS ?= 3.0
-CLOCK_ENV = CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CAP_NS=$(CLOCK_CAP_NS)
+CLOCK_ENV = CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_CAP_NS=$(CLOCK_CAP_NS) CLOCK_SPEF_SLOW=$(RESULTS)/6_final_slow.spef \
+            CLOCK_SPEF_TYPICAL=$(RESULTS)/6_final_typ.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final_fast.spef
 
-check-clocks: $(BUILD)/6_final.odb
+check-clocks: $(FINAL_SPEF)
 	@mkdir -p $(BUILD)/logs
 	@status=0; for mode in $(CLOCK_MODES); do \
 	  CLOCK_MODE=$$mode CLOCK_SDC=$(abspath constraints/copper_dme_$$mode.sdc) $(CLOCK_ENV) \
-	    $(PINNED) openroad -no_splash -threads $(THREADS) -exit scripts/check_clocks.tcl \
-	    > $(BUILD)/logs/check_clocks_$$mode.log 2>&1 || status=1; \
+	    $(PINNED) $(call layout,scripts/check_clocks.tcl,$(BUILD)/logs/check_clocks_$$mode.log) || status=1; \
 	  grep -E "^(func|shift|mode|FAIL|clock check)" $(BUILD)/logs/check_clocks_$$mode.log; \
 	done; exit $$status
 

@@ -32,6 +32,6 @@ set ::env(SDC_FILE) $copy
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 
 write_timing_model -library_name copper_dme_$corner -cell_name copper_dme $results/copper_dme_$corner.lib
