@@ -53,8 +53,10 @@ foreach sdc $::env(CLOCK_SDC) {
 rename set_max_transition {}
 rename constrained_max_transition set_max_transition
 set_propagated_clock [all_clocks]
+# Each corner reads its own extraction where one is given (CLOCK_SPEF_SLOW and so on), else CLOCK_SPEF.
 foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $::env(CLOCK_SPEF)
+  set name CLOCK_SPEF_[string toupper $corner]
+  read_spef -corner $corner [expr {[info exists ::env($name)] ? $::env($name) : $::env(CLOCK_SPEF)}]
 }
 
 proc captured {command} {
@@ -166,27 +168,32 @@ foreach corner [dict keys $corner_libs] {
 }
 
 # CLOCK SLEW
+# The worst slew on the trees is reported at every corner; it fails only against a clock-path limit of the
+# constraints.
 if {$clock_slew_limit eq ""} {
   puts "mode $mode: the constraints set no clock-path transition limit"
-} else {
-  foreach corner [dict keys $corner_libs] {
-    set over 0
-    set worst 0.0
-    foreach pin $tree_pins {
-      set slew [late_slew $pin $corner]
-      if {$slew eq ""} continue
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > $clock_slew_limit} {
-        incr over
-        if {$over <= 10} {
-          fail [format "%s %s: slew %.3f ns at %s over the clock-path limit of %.3f ns" $mode $corner $slew $pin $clock_slew_limit]
-        }
+}
+foreach corner [dict keys $corner_libs] {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $tree_pins {
+    set slew [late_slew $pin $corner]
+    if {$slew eq ""} continue
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+    if {$clock_slew_limit ne "" && $slew > $clock_slew_limit} {
+      incr over
+      if {$over <= 10} {
+        fail [format "%s %s: slew %.3f ns at %s over the clock-path limit of %.3f ns" $mode $corner $slew $pin $clock_slew_limit]
       }
     }
-    puts [format "%-5s %-7s clock slew worst %.3f ns against %.3f ns, %d pins over" $mode $corner $worst $clock_slew_limit $over]
-    if {$over > 10} {
-      fail "$mode $corner: [expr {$over - 10}] more clock pins over the slew limit"
-    }
+  }
+  puts [format "%-5s %-7s clock slew worst %.3f ns at %s" $mode $corner $worst $worst_pin]
+  if {$over > 10} {
+    fail "$mode $corner: [expr {$over - 10}] more clock pins over the slew limit"
   }
 }
 
