@@ -1,7 +1,7 @@
 # Back end after placement: clock trees, routing, final views and the project's own checks of the layout.
 # Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
 
-.PHONY: cts route finish check-clocks scan-sim xcheck
+.PHONY: cts route finish handoff check-clocks scan-sim xcheck
 
 # Layout runs keep to one set of cores, so that their times compare between runs.
 LAYOUT_CPUS ?= 7-14
@@ -68,6 +68,17 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds
 	  -rd top_name=copper_dme > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.slack.txt $(VIEW_LIBS) $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty and SPEF per corner, the netlist and the constraints of each mode.
+HANDOFF_VIEWS = $(BUILD)/6_final.gds $(BUILD)/copper_dme.lef $(VIEW_LIBS) $(BUILD)/6_final.v $(FINAL_SPEF) \
+                $(BUILD)/copper_dme_func.sdc $(BUILD)/copper_dme_shift.sdc
+
+$(BUILD)/copper_dme.lef $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+$(BUILD)/copper_dme_func.sdc $(BUILD)/copper_dme_shift.sdc: $(BUILD)/6_final.slack.txt
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
 
 # CLOCK CHECK
 # Insertion delay, skew and clock slew on the extracted layout, at every corner and in both modes.

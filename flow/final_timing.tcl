@@ -15,6 +15,12 @@ proc report_period {file label} {
   close $channel
   report_scenes $file
 }
+# HAND-OFF CONSTRAINTS
+# Each mode as read on the extracted layout, with the port budgets' reference pins resolved.
+foreach mode {func shift} {
+  write_sdc -mode $mode -map_hpins $results/copper_dme_$mode.sdc
+}
+
 file delete $results/6_final.slack.txt
 report_period $results/6_final.slack.txt $::env(CLK_PERIOD_NS)
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $results/6_final.paths.txt
