@@ -115,10 +115,9 @@ First round
      - Base repair works to 7.52 ns with sign-off at 7.8125 ns, placed WNS at
        7.52 ns at least 0 before freeze, failing endpoints at 7.52 ns
        recorded on the routed base.
-     - routed base, extracted by the layout tool: setup WNS +0.257 ns at
-       7.52 ns. ECO round 1 on sign-off's parasitics: no endpoint failing at
-       7.52 ns at either corner, 0 instances touched; the revision's sign-off
-       reads setup +0.679 ns and hold +0.097 ns at 7.52 ns (run ``eco-1``).
+     - Revisited as E1 to E3 below. The base built this way met 7.52 ns
+       unchanged (sign-off run ``eco-1``: setup +0.679 ns, hold +0.097 ns), so
+       ECO round 1 touched nothing. The base is now built to 7.8125 ns.
    * - R10
      - SRAM input hold is 1.05 ns at the slow corner against a flop
        clock-to-output of 0.38 ns, −0.73 ns on 788 inputs, about 1,500 delay
@@ -297,3 +296,73 @@ the RTL of its unit was final.
      - No change. Below 8 pixels, and so within the warp's clamp, a uniform
        shift stays exact.
      - ``uniform`` (at the default λ)
+
+Review of the revised closure and ECO plan
+==========================================
+
+The timing plan was revised once the routed base had been through sign-off,
+because the base built to 7.52 ns left the ECO nothing to do. The revised plan
+builds the base to its own period and leaves the raise to the rounds. It was
+reviewed again against the budgets, with the routed base's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 33 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The trial round at 6.9 ns ran on a base already repaired to 7.52 ns,
+       so it does not tell how many endpoints a base built to 7.8125 ns
+       leaves at 7.52 ns. The Makefile also passed the repair period to
+       synthesis.
+     - high
+     - Synthesis and repair get periods of their own. A base built to
+       7.8125 ns is measured in a scratch folder first, and synthesis stays
+       at 7.52 ns only if it would leave more than about two rounds of work.
+     - runs ``scratch-A`` and ``scratch-B``: the base built to 7.8125 ns
+       meets 7.52 ns by 0.015 ns in the flow's timer, so synthesis moved to
+       7.8125 ns
+   * - E2
+     - An empty round leaves the revision equal to the base, and sign-off
+       judges a frozen table only against a changed layout.
+     - high
+     - Measure first (E1). An empty round stays open and says so, and the
+       README then says that the revision is not signed off. Nothing is
+       slowed to give a round work.
+     - the ECO revision's whole sign-off
+   * - E3
+     - With ``scan_en`` free, shift paths were held to the functional
+       period, and the flow read +0.164 ns (+0.443 ns in the functional
+       view) where sign-off read +0.679 ns, so repair and the rounds were
+       spent on paths that pass.
+     - medium
+     - Setup repair in ``func`` and ``shift`` as sign-off times them, hold
+       in both, on the platform's Liberty and with the parasitics read
+       ahead of the port budgets. A round also repairs the hold misses that
+       it causes.
+     - run ``corr-1``: internal endpoints within 4 ps of sign-off at both
+       corners, output ports 0.08 to 0.18 ns pessimistic
+   * - E4
+     - A clock buffer resized by a round is moved by legalization, which
+       fails the frozen clock tree, and the insertion cap was read on the
+       nominal extraction.
+     - medium
+     - Each round lists the clock buffers that it resized under the frozen
+       table's exceptions, with the reason, and the 3.0 ns cap is measured
+       on the slow corner's max-RC extraction after each round.
+     - the ECO revision's frozen check, the clock check after each round
+   * - E5
+     - The budget script compared the final revision with the base, so two
+       rounds of 2.0% and 1.1% failed together, and rounds 2 and 3 had no
+       extraction of their own start.
+     - medium
+     - Each round is counted against its own start in units of 3% of the
+       base's instances, with a running total, and each round's start is
+       extracted at both corners as a step that fails rather than falling
+       back.
+     - the budget script's figures in each round's record
+

@@ -87,10 +87,12 @@ uncertainty. More skew at the pins comes straight off those paths.
 Inside the block each clock has its own tree from the south-edge centre, with
 an insertion delay of at most 3.0 ns at the slow corner to match the
 neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
-sizing in the ECO rounds. The first routed layout reaches the ``clk``
-registers in 1.770 to 2.487 ns at the slow corner and in at most 1.063 ns at
-the fast corner. The ``clk`` and ``cfg_clk`` trees are balanced to
-each other. The SRAM clock pins take an early tap of the ``clk`` tree, about
+sizing in the ECO rounds. On the slow corner's max-RC extraction the base
+reaches the ``clk`` registers in 2.264 to 2.804 ns, 0.10 ns over that build
+target and within the cap, and in at most 1.163 ns at the fast corner (clock
+check of the base built at ``29ddbd7``). The ``clk`` and ``cfg_clk`` trees are
+balanced to each other, their mean register latencies 0.061 ns apart at the
+slow corner. The SRAM clock pins take an early tap of the ``clk`` tree, about
 0.8 ns ahead of the registers, which the top does not see.
 
 The top has no asynchronous clock to cross into the block. There is no clock
@@ -255,32 +257,54 @@ to the crossings.
 Views
 =====
 
-For each revision (base at 7.8125 ns, ECO at 7.52 ns) the block is delivered
-with:
+Both revisions are built from a clean checkout with ``make handoff`` (the
+base, 7.8125 ns) and ``make eco-handoff`` (the ECO revision, 7.52 ns), and
+plain ``make`` builds both. No view is committed. The files lie in
+``build/copper_dme`` for the base and ``build/copper_dme_eco`` for the ECO
+revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 30 44
 
    * - view
+     - file
      - content
    * - GDS
+     - ``6_final.gds``
      - the routed layout with the kit's cells and the SRAMs merged in
    * - LEF
+     - ``copper_dme.lef``
      - abstract: outline, pins on their sides, the TopMetal1 supply pins and
        the obstructions of Metal1 to Metal5 and TopMetal1
    * - Liberty
-     - timing views at the slow, typical and fast corners, from the routed
-       layout, one corner a view
+     - ``copper_dme_slow.lib``, ``copper_dme_typ.lib``,
+       ``copper_dme_fast.lib``
+     - timing model of the ``func`` mode at the slow (1.08 V, 125 C),
+       typical (1.2 V, 25 C) and fast (1.32 V, −40 C) corners, each written in
+       a session of its own on that corner's extraction
    * - netlist
-     - the routed Verilog netlist with the scan chains stitched, with and
-       without supply pins
+     - ``6_final.v``, ``6_final_pg.v``
+     - the routed Verilog netlist with the scan chains stitched, without and
+       with supply pins
    * - SPEF
-     - extracted parasitics (the kit has one extraction model, so one file
-       serves every corner)
+     - ``6_final_slow.spef``, ``6_final_typ.spef``, ``6_final_fast.spef``
+     - parasitics with sign-off's rules and via resistances, max RC for the
+       slow corner, nominal for the typical one and min RC for the fast one
    * - SDC
-     - the block's constraints for each mode (``func``, ``shift``)
+     - ``copper_dme_func.sdc``, ``copper_dme_shift.sdc``
+     - the constraints of each mode as read on the extracted layout, with the
+       port budgets' reference pins resolved
 
-The base revision's views have been written once from its first routed
-layout. They have not yet been through sign-off, DRC or LVS, and the views of
-the ECO revision do not exist yet.
+The Liberty views carry the functional mode only (``scan_en`` and
+``test_mode`` at 0), so scan shift at the top is timed from the netlist and
+SPEF with ``copper_dme_shift.sdc``. The timing models are written from
+constraints without the input driving cells, which would otherwise count into
+every input arc. The clock ports may be up to 50 ps apart at the block's pins
+(see Clocks), and the block takes 2% of the supply as static IR drop from the
+feed points listed under Power.
+
+What was not checked on the views: the timing models were not compared
+against flat timing of the block inside a top, the LEF abstract was not
+checked against the GDS beyond sign-off's own LVS of the block, and the
+kit's extra DRC rules were left out.

@@ -1205,11 +1205,27 @@ Timing plan
 
 The RTL targets 7.52 ns at the slow corner (1.08 V, 125 C) with scan flops
 (about 0.18 ns more than plain flops), 5% OCV and 0.22 ns setup uncertainty.
-Closing 7.8125 ns alone would leave a wall of endpoints with 0 to 0.29 ns of
-slack, all failing at 7.52 ns, and more than three ECO rounds could mend. The
-repair steps of the base revision therefore work to 7.52 ns while its
-sign-off is at 7.8125 ns. Before RTL freeze the placed WNS at 7.52 ns is at
-least 0, and the routed base records how many endpoints fail at 7.52 ns.
+Each revision is built for its own period. The base revision's synthesis and
+physical repair (placement, clock tree, global route) work to 7.8125 ns, and
+the ECO rounds raise the routed base to 7.52 ns. A scratch base built this way
+met 7.52 ns by 0.015 ns in the flow's timer (runs ``scratch-A`` and
+``scratch-B``), so far less than two rounds of work were left and synthesis
+moved to the base period too. Nothing is slowed or left unrepaired to give the
+rounds work.
+
+The flow times and repairs in sign-off's two modes, ``func`` at the functional
+period with ``scan_en`` and ``test_mode`` at 0 and ``shift`` at 40 ns, at the
+slow corner with max RC and the fast corner with min RC. It reads the flow
+platform's cell Liberty and extracts with sign-off's rules, so its slack lies
+within 4 ps of sign-off's on internal endpoints and 0.08 to 0.18 ns below it on
+output ports (run ``corr-1``). The margins follow from that:
+
+- Setup repair aims at 0 ns. The repair adds its own 1 to 1.5% of the period
+  for the wires still to come, and the flow is never optimistic against
+  sign-off.
+- Hold repair keeps 0.1 ns at both corners, because the SRAM inputs' hold
+  times are the largest in the design and their early clock tap lands within
+  0.1 ns of its aim.
 
 The port budgets count from the mean clock arrival at the registers:
 
