@@ -16,6 +16,13 @@ eco-1   9e74df6      ECO round 1         --             +0.679 (0)       +0.097 
 eco-2   efada5a      ECO sign-off        --             +0.679 (0)       +0.097  --          0 [3]  1.93 mm2, 62%
 base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
 base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097  --          0 [3]  1.93 mm2, 62%    
+corr-1  bf1613d      timing correlation  +0.841         +0.681 (0)       +0.071  --          --     as eco-2
+mut-3   450986d      mutants only        --             --               --      --          --     25 of 30 caught
+mut-4   450986d      mutants, patience   --             --               --      --          --     25 of 30 caught
+scr-A   bf1613d [4]  routed, extracted   +0.161         +0.015 (0)       +0.072  --          --     1.91 mm2, 61%
+scr-B   bf1613d [4]  routed, extracted   +0.535         +0.288 (0)       +0.039  --          --     1.91 mm2, 61%
+base-3  29ddbd7      whole sign-off      +0.161 (0)     --               +0.072  --          0 [3]  1.91 mm2, 61%
+b-752   29ddbd7      slack at 7.52 ns    --             +0.014 (0)       +0.072  --          --     as base-3
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -40,6 +47,20 @@ base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097 
 - base-2: the same with ``--record``, main decks only; SIGNOFF OPEN on the mutant score alone. Record in
   *Sign-off of the base revision, run 2*.
 
+- corr-1: ``scripts/timing_correlation.tcl`` on eco-2's layout and sign-off's parasitics, flow against
+  sign-off on the 20 worst endpoints of each mode and corner. Record in *Timing correlation with sign-off at
+  7.52 ns*.
+- mut-3: ``signoff run signoff/copper_dme.toml --only mutants`` after the runs ``normalizer`` and ``buffers``
+  were added: the CORDIC mutant is caught. mut-4: the same with four times sign-off's patience, with no
+  change. The survivors' reasons are in ``signoff/pending``.
+- scr-A, scr-B: scratch bases at four threads, synthesis at 7.8125 ns (A) or 7.52 ns (B), repair at
+  7.8125 ns, timed by the flow's final timing stage on sign-off's extraction. Record in *Base built to its
+  own period*.
+- base-3: ``signoff run signoff/copper_dme.toml --record`` on the base rebuilt for 7.8125 ns (byte-equal to
+  scr-A); SIGNOFF OPEN on the mutant score alone. b-752: sign-off's slack check alone on that layout at
+  7.52 ns, own output folder. Record in *Sign-off of the rebuilt base, run 3*.
+
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
 [3] Main, back-end and well decks; the extra rules left out.
+[4] With the flow changes of ``feb8965`` in the worktree.
