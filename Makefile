@@ -19,7 +19,7 @@ export THREADS
 .PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff eco-handoff
 
 # STAMPS
 # A stage runs again only when the content of its inputs or its settings changes: each stage depends on a

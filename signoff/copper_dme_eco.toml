@@ -23,7 +23,9 @@ figure = "period_ns"           # 133 MHz
 max = 7.52
 
 # FROZEN BASE
-# Timing rounds may only resize cells, add buffers and move cells on the routed base.
+# Timing rounds may only resize cells, add buffers and move cells on the routed base. A clock buffer that a
+# round resizes is moved by legalisation and goes under except, with the reason. No round resizes a clock
+# buffer at 7.52 ns (each round's clock_buffers.txt is empty), so there is no except.
 [frozen]
 start = "build/copper_dme/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
