@@ -1123,9 +1123,9 @@ Clocking
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
-The routed base, with parasitics extracted by the layout tool, gives these
-latencies at the slow corner in functional mode (early and late latencies
-with the 5% derates):
+The routed base (commit ``29ddbd7``), on the slow corner's max-RC extraction
+with sign-off's rules, gives these latencies in functional mode (early and late
+latencies with the 5% derates, from the clock check):
 
 .. list-table::
    :header-rows: 1
@@ -1135,18 +1135,20 @@ with the 5% derates):
      - latency
      - against the target
    * - ``clk`` registers (18,499)
-     - 1.770 to 2.487 ns
-     - 0.213 ns under the 2.7 ns target, 0.513 ns under the cap
+     - 2.264 to 2.804 ns
+     - 0.104 ns over the 2.7 ns build target, 0.196 ns under the cap
    * - SRAM clock pins (12)
-     - 0.907 to 1.407 ns
-     - taps 0.73 to 0.90 ns ahead of the mean register latency
+     - 1.448 to 1.804 ns
+     - taps 0.73 to 0.84 ns ahead of the mean register latency
    * - ``cfg_clk`` registers (262)
-     - 1.881 to 2.184 ns
-     - mean within 6 ps of the ``clk`` mean, after 10 balance buffers
+     - 2.272 to 2.532 ns
+     - mean 0.061 ns under the ``clk`` mean, after 12 balance buffers
 
-The trees are about 22 levels deep. The fast corner reaches at most
-1.063 ns. These figures come from the layout tool's own extraction, and
-sign-off has not yet read them.
+The fast corner reaches at most 1.163 ns. Against the earlier base these
+latencies are about 0.3 ns longer, because they are now read on max RC and the
+platform's Liberty, as sign-off reads them. The build target is missed by
+0.104 ns, so 0.196 ns rather than 0.3 ns is left for clock-buffer sizing in
+the ECO rounds. Sign-off's clock check passes on this tree.
 
 Power grid and IR drop
 ======================
@@ -1252,51 +1254,52 @@ The port budgets count from the mean clock arrival at the registers:
 Where the base stands
 ---------------------
 
-The base revision has been taken through routing once, on the full RTL at one
-mesh node unit. These are the layout tool's figures on extracted wires, before
-any sign-off run:
+The base was rebuilt for 7.8125 ns in synthesis and repair at commit
+``29ddbd7``. Sign-off's figures on it (runs ``base-3`` and ``b-752``):
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
    * - figure
-     - at 7.52 ns
      - at 7.8125 ns
-   * - setup WNS
-     - +0.257 ns
-     - +0.401 ns
+     - at 7.52 ns
+   * - setup WNS, slow corner
+     - +0.161 ns
+     - +0.014 ns
    * - setup TNS
      - 0
      - 0
-   * - hold WNS
-     - +0.014 ns
-     - +0.011 ns
-   * - hold buffers
-     - 2,124
-     -
-   * - placed cell area
-     - 2.899 mm² (62%)
-     -
-   * - router and antenna violations
+   * - failing endpoints, slow and fast
      - 0 and 0
+     - 0 and 0
+   * - hold WNS, fast corner
+     - +0.072 ns
+     - +0.072 ns
+   * - placed instances
+     - 86,178
+     -
+   * - standard-cell area
+     - 1.912 mm² (61% with the macros)
      -
 
-No endpoint fails at 7.52 ns on the routed base, so the ECO rounds start with
-all their 3% for what sign-off finds. The hold margin is small and must be
-confirmed by sign-off at both corners.
+No endpoint fails at 7.52 ns on the routed base, so the ECO rounds have
+nothing to repair, and the ECO revision's layout is the base's.
 
 ECO plan
 ========
 
 The base revision freezes RTL, floorplan, macros, pins and clock-tree
 topology. Each ECO round is a script on the routed base database. It
-resizes, buffers or moves at most 3% of the instances (about 2,100 at the
-71,000 synthesized cells, more once placement has added buffers),
-may resize clock buffers within the 3.0 ns cap, is proved equivalent to the
-frozen RTL, and signs off at 7.52 ns (``cfg_clk`` at 15.04 ns) with every
-other limit unchanged. There are at most three rounds. The ECO has its own
-sign-off configuration with the same limits and a table of what is frozen.
+resizes, buffers or moves at most 3% of the base's instances (2,585 of the
+86,190 routed instances, fill left out), counted against its own start, and
+may resize clock buffers within the 3.0 ns cap. Its start is extracted at both
+corners as a step of its own, it is timed in both modes, and its netlist is
+proved equivalent to the synthesized one. The revision signs off at 7.52 ns
+(``cfg_clk`` at 15.04 ns) with every other limit unchanged. There are at most
+three rounds. The ECO has its own sign-off configuration with the same limits
+and a table of what is frozen, whose exceptions list each clock buffer that a
+round resizes.
 
 Sizes and margins
 =================
@@ -1320,6 +1323,12 @@ Sizes and margins
    * - period step of the ECO
      - 0.29 ns
      - 7.8125 − 7.52 ns
+   * - setup repair margin
+     - 0 ns
+     - flow within 4 ps of sign-off inside, pessimistic at the ports
+   * - hold repair margin
+     - 0.1 ns
+     - SRAM input hold, early tap within 0.1 ns of its aim
    * - SRAM read path at 7.52 ns
      - about 3.0 ns
      - 7.52 + 0.8 − 5.3 ns, before setup, uncertainty and the wire to the
@@ -1332,8 +1341,8 @@ Sizes and margins
      - 0.3 ns
      - 3.0 − 2.7 ns
    * - instances an ECO round may touch
-     - about 2,100
-     - 3% of about 71,000 synthesized cells
+     - 2,585
+     - 3% of 86,190 routed instances, fill left out
    * - IR drop of this level
      - 24 mV
      - 2% of 1.2 V, of the 3% limit
