@@ -3,10 +3,10 @@ set sources [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # LIBRARIES
-# The standard cells come first, since the first library sets the units. They are the flow platform's views,
-# which the layout and sign-off time with too.
+# The standard cells come first, since the first library sets the units. Synthesis keeps the kit's views: the
+# netlist mapped with the flow platform's views could not be proved equal to the RTL in the checker's budget.
 set_thread_count $::env(THREADS)
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {256x32 256x48 256x64} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
