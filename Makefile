@@ -7,9 +7,10 @@ SDC := constraints/copper_dme_func.sdc constraints/copper_dme_shift.sdc
 SDC_FLOW := constraints/copper_dme_func.sdc
 SIGNOFF := signoff/copper_dme.toml
 
-# Synthesis and the layout's repair each work to a period of their own; the base builds both for 7.8125 ns, and
-# the raise to 7.52 ns is left to the ECO rounds.
-SYNTH_PERIOD_NS ?= 7.8125
+# Synthesis and the layout's repair each work to a period of their own. Repair works to the base period and
+# leaves the raise to 7.52 ns to the ECO rounds; synthesis stays at 7.52 ns, because its netlists for 7.8125 ns
+# could not be proved equal to the RTL.
+SYNTH_PERIOD_NS ?= 7.52
 REPAIR_PERIOD_NS ?= 7.8125
 
 export PDK_ROOT ?= /opt/pdk
