@@ -323,9 +323,10 @@ reviewed again against the budgets, with the routed base's figures.
      - Synthesis and repair get periods of their own. A base built to
        7.8125 ns is measured in a scratch folder first, and synthesis stays
        at 7.52 ns only if it would leave more than about two rounds of work.
-     - runs ``scratch-A`` and ``scratch-B``: the base built to 7.8125 ns
-       meets 7.52 ns by 0.015 ns in the flow's timer, so synthesis moved to
-       7.8125 ns
+     - runs ``scratch-A`` and ``scratch-B``: either base meets 7.52 ns.
+       Synthesis stays at 7.52 ns because the netlist synthesized for
+       7.8125 ns could not be proved equal to the RTL; repair moved to
+       7.8125 ns (run ``base-4``)
    * - E2
      - An empty round leaves the revision equal to the base, and sign-off
        judges a frozen table only against a changed layout.

@@ -1207,13 +1207,13 @@ Timing plan
 
 The RTL targets 7.52 ns at the slow corner (1.08 V, 125 C) with scan flops
 (about 0.18 ns more than plain flops), 5% OCV and 0.22 ns setup uncertainty.
-Each revision is built for its own period. The base revision's synthesis and
-physical repair (placement, clock tree, global route) work to 7.8125 ns, and
-the ECO rounds raise the routed base to 7.52 ns. A scratch base built this way
-met 7.52 ns by 0.015 ns in the flow's timer (runs ``scratch-A`` and
-``scratch-B``), so far less than two rounds of work were left and synthesis
-moved to the base period too. Nothing is slowed or left unrepaired to give the
-rounds work.
+Each revision is built for its own period. The base revision's physical repair
+(placement, clock tree, global route) works to 7.8125 ns, and
+the ECO rounds raise the routed base to 7.52 ns. Synthesis stays at 7.52 ns on
+the kit's Liberty, because every netlist synthesized for 7.8125 ns left
+multiplier cones undecided in the equivalence proof, while this one is proved.
+A base built this way meets 7.52 ns with about 0.29 ns to spare (run
+``scratch-B``). Nothing is slowed or left unrepaired to give the rounds work.
 
 The flow times and repairs in sign-off's two modes, ``func`` at the functional
 period with ``scan_en`` and ``test_mode`` at 0 and ``shift`` at 40 ns, at the

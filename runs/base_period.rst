@@ -45,15 +45,40 @@ The flow's final timing stage, which reads the parasitics first, finds no endpoi
 same layout (+0.015 ns).
 
 Either way, synthesis at 7.8125 ns leaves far less than the two rounds of work that would have kept it at
-7.52 ns, so the base is now built for 7.8125 ns in synthesis and in repair (``SYNTH_PERIOD_NS`` and
+7.52 ns, so the base was first rebuilt for 7.8125 ns in synthesis and in repair (``SYNTH_PERIOD_NS`` and
 ``REPAIR_PERIOD_NS`` in the Makefile, each with its own stamp). A base synthesized for 7.52 ns and repaired for
 7.8125 ns meets 7.52 ns with 0.288 ns to spare.
 
-The rebuilt base, made from the committed flow at eight threads, is byte for byte the layout of ``scratch-A``
-(same synthesized netlist, placement and routed DEF), so the thread count does not change the result here. It
-meets 7.52 ns by 0.015 ns in the flow's timer, which is pessimistic on output ports only. If sign-off agrees,
-ECO round 1 has nothing to do, and that is recorded as the result: nothing is slowed or left unrepaired to give
-the rounds work.
+The base rebuilt at ``29ddbd7`` was byte for byte the layout of ``scratch-A`` and met 7.52 ns under sign-off by
+0.014 ns (runs ``base-3`` and ``b-752``).
+
+Equivalence decides the synthesis period
+----------------------------------------
+
+The continuous-integration run on that commit then failed its equivalence step. The netlist synthesized for
+7.8125 ns could not be proved equal to the RTL::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 210 compare points are not decided: _10461_[8]@1, ...
+
+The undecided points are the data inputs of multiplier registers in the normaliser (``real_high_q``), the warp
+(``u_sample.product_q``) and the mesh fitter, cones of 800 to 2,100 gates. More time did not close them:
+
+==========================================================  ==========  ==========  =============
+netlist                                                     threads     budget      undecided
+==========================================================  ==========  ==========  =============
+7.8125 ns, platform Liberty (``29ddbd7``)                   8           1,200 s     210
+7.8125 ns, platform Liberty, the checker on its Liberty     4           1,200 s     412
+7.8125 ns, platform Liberty                                 4           3,600 s     75
+7.8125 ns, platform Liberty                                 8           3,600 s     74
+7.8125 ns, kit Liberty                                      7           1,200 s     115
+7.52 ns, platform Liberty (``scratch-B``)                   8           1,200 s     21,345
+7.52 ns, kit Liberty                                        7           1,200 s     0, EQUIVALENT
+==========================================================  ==========  ==========  =============
+
+An unproved netlist cannot ship, so synthesis stays at 7.52 ns on the kit's Liberty, as at RTL freeze, and
+only the physical repair moves to the base period. This is the fallback that the plan allows, taken for a
+reason other than the rounds' workload: ``scratch-B`` shows that such a base meets 7.52 ns with about 0.29 ns
+to spare, so the ECO rounds are expected to be empty. The released base is rebuilt this way (run ``base-4``).
 
 Two faults of the flow came out of these builds and were fixed before the rebuild:
 

@@ -57,8 +57,8 @@ The place, clock tree, route and finish stages read the modes ahead of their tim
 ``repair_timing -setup`` and ``-hold`` work on all four scenes. Each stage's slack file gains one line per
 scene (``report_scenes``).
 
-Every layout script, the timing views and the clock check now read the platform's cell Liberty alone, and
-synthesis reads it too. The comparison was run again after that change and gave the same slack at every
+Every layout script, the timing views and the clock check now read the platform's cell Liberty alone.
+Synthesis keeps the kit's, since the netlist mapped with the platform's could not be proved equal to the RTL. The comparison was run again after that change and gave the same slack at every
 endpoint to 0.1 ps.
 
 Results
