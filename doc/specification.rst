@@ -1123,7 +1123,7 @@ Clocking
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
-The routed base (commit ``29ddbd7``), on the slow corner's max-RC extraction
+The routed base (commit ``0af4804``), on the slow corner's max-RC extraction
 with sign-off's rules, gives these latencies in functional mode (early and late
 latencies with the 5% derates, from the clock check):
 
@@ -1135,20 +1135,18 @@ latencies with the 5% derates, from the clock check):
      - latency
      - against the target
    * - ``clk`` registers (18,499)
-     - 2.264 to 2.804 ns
-     - 0.104 ns over the 2.7 ns build target, 0.196 ns under the cap
-   * - SRAM clock pins (12)
-     - 1.448 to 1.804 ns
-     - taps 0.73 to 0.84 ns ahead of the mean register latency
+     - 2.294 to 2.870 ns
+     - 0.170 ns over the 2.7 ns build target, 0.130 ns under the cap
    * - ``cfg_clk`` registers (262)
-     - 2.272 to 2.532 ns
-     - mean 0.061 ns under the ``clk`` mean, after 12 balance buffers
+     - 2.348 to 2.617 ns
+     - mean 0.025 ns under the ``clk`` mean, after the balance buffers
 
-The fast corner reaches at most 1.163 ns. Against the earlier base these
-latencies are about 0.3 ns longer, because they are now read on max RC and the
-platform's Liberty, as sign-off reads them. The build target is missed by
-0.104 ns, so 0.196 ns rather than 0.3 ns is left for clock-buffer sizing in
-the ECO rounds. Sign-off's clock check passes on this tree.
+The SRAM clock taps land 0.68 to 0.92 ns ahead of the mean register latency
+at the tree stage. Against the first base these latencies are about 0.3 ns
+longer, because they are now read on max RC and the platform's Liberty, as
+sign-off reads them. The build target is missed by 0.17 ns, so 0.13 ns rather
+than 0.3 ns is left for clock-buffer sizing in the ECO rounds. Sign-off's clock
+check passes on this tree.
 
 Power grid and IR drop
 ======================
@@ -1254,8 +1252,9 @@ The port budgets count from the mean clock arrival at the registers:
 Where the base stands
 ---------------------
 
-The base was rebuilt for 7.8125 ns in synthesis and repair at commit
-``29ddbd7``. Sign-off's figures on it (runs ``base-3`` and ``b-752``):
+The released base was rebuilt at commit ``0af4804``, with synthesis at
+7.52 ns and repair at 7.8125 ns. Its figures (run ``base-4``, and the first
+ECO round's start on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -1265,8 +1264,8 @@ The base was rebuilt for 7.8125 ns in synthesis and repair at commit
      - at 7.8125 ns
      - at 7.52 ns
    * - setup WNS, slow corner
-     - +0.161 ns
-     - +0.014 ns
+     - +0.221 ns
+     - +0.076 ns
    * - setup TNS
      - 0
      - 0
@@ -1274,17 +1273,19 @@ The base was rebuilt for 7.8125 ns in synthesis and repair at commit
      - 0 and 0
      - 0 and 0
    * - hold WNS, fast corner
-     - +0.072 ns
-     - +0.072 ns
+     - +0.048 ns
+     - +0.048 ns
    * - placed instances
-     - 86,178
+     - 87,400
      -
    * - standard-cell area
-     - 1.912 mm² (61% with the macros)
+     - 1.927 mm² (61% with the macros)
      -
 
 No endpoint fails at 7.52 ns on the routed base, so the ECO rounds have
-nothing to repair, and the ECO revision's layout is the base's.
+nothing to repair, and the ECO revision's layout is the base's. One SRAM clock
+pin exceeds its slew limit by 2% (``u_loader.u_rw1.u_macro``), because its
+tap buffer sits by the tap's driver and drives the whole wire to the macro.
 
 ECO plan
 ========

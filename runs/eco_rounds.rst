@@ -1,8 +1,9 @@
 ECO rounds to 7.52 ns on the rebuilt base
 =========================================
 
-The ECO revision raises the routed base (built for 7.8125 ns at ``29ddbd7``) to 7.52 ns, with ``cfg_clk`` at
-15.04 ns, by up to three rounds on its database (``make eco``, commit ``d3bef6f``, eight threads). Each round
+The ECO revision raises the routed base to 7.52 ns, with ``cfg_clk`` at 15.04 ns, by up to three rounds on its
+database (``make eco``, eight threads). The rounds ran twice: on the base of run ``base-3`` (commit ``d3bef6f``,
+the figures below) and on the released base of run ``base-4`` (commit ``0af4804``), with the same outcome. Each round
 starts from the previous one's database, extracts its start with sign-off's rules at both corners as a step of
 its own, times it in ``func`` and ``shift`` at the slow corner (max RC) and the fast corner (min RC), and
 repairs only what fails there, within 3% of the base's instances.
@@ -57,6 +58,11 @@ A trial of the same scripts at 6.6 ns on a scratch copy showed a round that work
 (WNS -0.623 ns, TNS -42.8 ns) fell to 195 (-0.444 ns, -29.1 ns) with 50 cells resized and 4 moved, 145 nets
 rerouted with no routing or antenna violation, and the netlist proved equal. That trial is not a revision of
 the block, and its rounds 2 and 3 found no move that paid, which stays untested at 7.52 ns.
+
+On the released base (``base-4``) the three rounds are empty as well. Their start reads setup +0.076 ns at
+the slow corner and hold +0.048 ns at the fast one at 7.52 ns, with no failing endpoint; the budget is 2,622
+instances a round (3% of 87,412), 0 are touched, the three netlists are proved equal to the synthesized one,
+and the ``clk`` registers' insertion is 2.870 ns on max RC, within the 3.0 ns cap.
 
 Consequence for sign-off
 ------------------------
