@@ -23,6 +23,14 @@ scr-A   bf1613d [4]  routed, extracted   +0.161         +0.015 (0)       +0.072 
 scr-B   bf1613d [4]  routed, extracted   +0.535         +0.288 (0)       +0.039  --          --     1.91 mm2, 61%
 base-3  29ddbd7      whole sign-off      +0.161 (0)     --               +0.072  --          0 [3]  1.91 mm2, 61%
 b-752   29ddbd7      slack at 7.52 ns    --             +0.014 (0)       +0.072  --          --     as base-3
+eco-r   d3bef6f      ECO rounds 1 to 3   --             +0.015 (0)       +0.072  --          0      unchanged
+rel-b   d3bef6f      base release        +0.161 (0)     --               +0.072  --          0 [3]  as base-3
+eco-3   d3bef6f      ECO sign-off        --             +0.014 (0)       +0.072  --          0 [3]  as base-3
+rel-e   7b61395      ECO release         --             +0.014 (0)       +0.072  --          0 [3]  as base-3
+eq-1    0af4804      equivalence trials  --             --               --      --          --     see record
+base-4  0af4804      whole sign-off      +0.221 (0)     --               +0.048  --          0 [3]  1.93 mm2, 61%
+eco-r2  0af4804      ECO rounds 1 to 3   --             +0.076 (0)       +0.048  --          0      unchanged
+eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048 --          0 [3]  as base-4
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -59,6 +67,21 @@ b-752   29ddbd7      slack at 7.52 ns    --             +0.014 (0)       +0.072 
 - base-3: ``signoff run signoff/copper_dme.toml --record`` on the base rebuilt for 7.8125 ns (byte-equal to
   scr-A); SIGNOFF OPEN on the mutant score alone. b-752: sign-off's slack check alone on that layout at
   7.52 ns, own output folder. Record in *Sign-off of the rebuilt base, run 3*.
+
+- eco-r: ``make eco eco-budget eco-equiv eco-check-clocks eco-scan-sim``; three empty rounds, each extracted,
+  timed in both modes at both corners, budgeted, proved equal and clock-checked. Record in *ECO rounds to
+  7.52 ns on the rebuilt base*.
+- rel-b: ``signoff run signoff/copper_dme.toml --release`` on the base-3 layout; SIGNOFF FAIL on the mutant
+  score under the release bars. eco-3: ``signoff run signoff/copper_dme_eco.toml --record``; SIGNOFF OPEN on
+  mutants and the frozen check. rel-e: the ECO revision with ``--release``. Record in *Release 1.0 sign-off
+  runs*.
+
+- eq-1: the synthesis-to-RTL equivalence of netlists synthesized at 7.8125 ns and 7.52 ns with either Liberty,
+  at 1,200 and 3,600 s; only 7.52 ns with the kit's Liberty is proved. Record in *Base built to its own period*.
+- base-4: ``signoff run signoff/copper_dme.toml --record`` on the released base (synthesis 7.52 ns, repair
+  7.8125 ns); SIGNOFF FAIL on one SRAM clock pin's slew, mutants open. eco-r2: the ECO rounds on it, all empty.
+  eco-4: ``signoff run signoff/copper_dme_eco.toml --record`` on that revision. Records in *Sign-off of the
+  released base, run 4* and *ECO rounds to 7.52 ns on the rebuilt base*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

@@ -6,52 +6,93 @@ windows, measures each tile's shift against the reference by phase correlation (
 a unit-magnitude cross-power normaliser and a parabolic peak fit), rejects outliers and relaxes a smooth mesh
 over three tile rows, and resamples a second pass of the reference windows through that mesh. The warped
 reference and the mesh nodes go east to the defect comparator. It is one flat block, `copper_dme`, in IHP
-SG13G2, with twelve SRAM macros. The base revision is built for 128 MHz, and the 133 MHz revision is to be
-reached by timing ECO rounds on the routed base. Neither revision is signed off yet (see the table below).
+SG13G2, with twelve SRAM macros. The base revision is built for 128 MHz (7.8125 ns); the 133 MHz revision
+(7.52 ns) is made by timing ECO rounds on the routed base. Neither revision is signed off. The base's sign-off
+verdict is SIGNOFF FAIL on one SRAM clock pin's slew (2% over its limit) with the mutant score open, and the ECO
+revision adds the frozen check, which sign-off cannot judge because the rounds had nothing to change.
 
-![Routed base: macros in light grey; cells coloured by unit (orange loader, blue transform engine, purple peak fitter, green mesh fitter, red warp, yellow register file, grey unnamed logic)](runs/copper_dme_routed.png)
+![Routed base at release 1.0: macros in light grey; cells coloured by the unit whose registers they are wired to (orange loader, blue transform engine, purple peak fitter, green mesh fitter, red warp, yellow register file and bridge, cyan clock tree)](runs/copper_dme_routed.png)
 
-## Targets and results
+The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF.
 
-Figures come from the base revision's whole sign-off run `base-2` (runs/signoff_base_2.rst) at commit
-`15787fb`, unless the row says otherwise. Sign-off corners: slow 1.08 V 125 C, typical, fast 1.32 V -40 C,
-5% OCV, extracted parasitics.
+## Release 1.0
 
-| target | limit | measured | source | state |
+Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `0af4804`
+(synthesis at 7.52 ns, physical repair at 7.8125 ns); the later commits change documents only. Figures below
+name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command passed at
+`0af4804` in 17 minutes in a fresh clone.
+
+## Targets and results: base revision, 128 MHz
+
+Sign-off corners: slow 1.08 V 125 C with max RC, typical, fast 1.32 V -40 C with min RC, 5% OCV, parasitics
+extracted from the layout.
+
+| target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock, base | 7.8125 ns (128 MHz) | setup slack +0.840 ns, hold +0.097 ns, every mode and corner | base-2 | met |
-| main clock, ECO | 7.52 ns (133 MHz) | setup slack +0.679 ns, hold +0.097 ns, every mode and corner; round 1 touched 0 of 88,093 instances (budget 3%) | whole ECO sign-off `eco-2` (runs/eco_round1.rst) | met; SIGNOFF OPEN on mutants and the frozen check |
-| tile interval | at most 6,400 cycles | 6,246 | bench `workload` (`FIGURE tile_cycles`) | met |
-| row interval | at most 207,500 cycles | 199,872 | bench `workload` (`FIGURE row_cycles`) | met |
-| insertion delay | at most 3.0 ns (plan 2.7 ns) | clk registers 1.77 to 2.49 ns, slow corner | `make check-clocks`, routed base | met |
-| SRAM clock tap | about 0.8 ns ahead | 0.73 to 0.90 ns ahead | flow/cts.tcl report, routed base | met |
-| static IR drop | 2% per rail, this level's share of 3% | VDD 0.10%, VSS 0.11% | base-2 | met |
-| outline | rectangle 1.2:1, 52% start | core 2,374 x 1,981 um (1.199:1), 51.9% at the floorplan | `make check-floorplan` | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-2 routing, `make check-floorplan` | met |
-| cells | first estimate about 35,000; plan corrected at RTL freeze to 71,000 (sign-off allows 1.5 times) | 70,511 synthesized, 83,294 placed instances | synthesis log, placement | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation (runs/mesh_units.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 85% (17 of 20) | base-2 | open, see signoff/pending |
-| coverage | 90% lines and branches | passed | base-2 | met |
+| main clock | 7.8125 ns (128 MHz) | setup slack +0.221 ns, hold +0.048 ns, both modes, every corner | base-4, 0af4804 | met |
+| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.076 ns slow, hold +0.048 ns fast, 0 failing endpoints (flow's timer on sign-off's extraction) | ECO round 1 start, 0af4804 | met |
+| electrical | Liberty's slew, capacitance and fanout limits | one pin over: SRAM clock `u_loader.u_rw1.u_macro/A_CLK` 0.606 ns against 0.595 ns (slow) | base-4 | open, in `signoff/pending` |
+| tile interval | at most 6,400 cycles | 6,246 | base-4 (bench `workload`) | met |
+| row interval | at most 207,500 cycles | 199,872 | base-4 (bench `workload`) | met |
+| insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 2.294 to 2.870 ns, slow corner, max RC | own clock check, 0af4804 | cap met; 0.17 ns over the build target |
+| SRAM clock tap | about 0.8 ns ahead | 0.68 to 0.92 ns ahead at the slow corner, tree stage | flow/cts.tcl report, 0af4804 | met |
+| static IR drop | 2% per rail, this level's share of 3% | 0.112% | base-4 | met |
+| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-4 goal, `make check-floorplan` | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-4 routing, `make check-floorplan` | met |
+| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 87,400 placed | base-4 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
+| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 0af4804 | met |
+| power | none set | 105.3 mW on the workload | base-4 | recorded |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-4 | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-4 | open, three attempts in `signoff/pending` |
+| flow against sign-off | within about 50 ps on the 20 worst paths | internal endpoints within 4 ps; output ports 0.08 to 0.18 ns pessimistic | corr-1, bf1613d | met inside, open at the ports |
 
-The base's verdict is SIGNOFF OPEN: every check passes except the mutant score over all modules, which stands
-in `signoff/pending` with its cause. The design is therefore not signed off. The kit's extra DRC rules were left
-out, as sign-off's release leaves them out over 10,000 cells; the first whole run (`base-1`) stopped them
-after 90 minutes without an end.
+Run base-4 passes 27 checks; electrical fails on the one pin above and the mutant score is open. The slew
+item was listed in `signoff/pending` after the run, with its figure and cause, so the same results now read
+SIGNOFF OPEN; the design is not signed off either way. DRC ran the
+kit's main, back-end and well decks; the kit's extra rules are left out, as sign-off's release leaves them out
+over 10,000 cells.
+
+## Targets and results: ECO revision, 133 MHz
+
+Sign-off of the revision (run eco-4, `signoff run signoff/copper_dme_eco.toml --record`, on the layout of
+`make eco` at 0af4804) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
+the base.
+
+| target | limit | measured | run, commit | state |
+|---|---|---|---|---|
+| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.075 ns (slow), +2.150 ns (fast), hold +0.048 ns, both modes, every corner, 0 failing endpoints | eco-4, 0af4804 | met |
+| ECO rounds | at most 3, each at most 3% of the base's instances (2,622) | 3 rounds, each empty: 0 added, resized or moved | `make eco` and `make eco-budget`, 0af4804 | met; nothing was left to repair |
+| frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-4 frozen check, `make eco-budget` | open: sign-off judges a frozen table only against a changed layout |
+| equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | `make eco-equiv`, 0af4804 | met |
+| insertion delay | at most 3.0 ns on max RC after each round | 2.870 ns | round reports, 0af4804 | met |
+| electrical | Liberty's limits | the base's SRAM clock pin, 2% over | eco-4 | open, as for the base |
+| power | none set | 109.4 mW on the workload at 7.52 ns | eco-4 | recorded |
+| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-4 | open |
+
+The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF FAIL copper_dme_eco (not signed off): 27 passed; failed: electrical; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns, so
+no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
+work.
 
 ## RTL freeze
 
-The RTL is frozen at commit `570b775`, the one that every run above used. From there on an RTL change needs a
-reason from a report, a review or a failing test, and the ECO revision changes none.
+The RTL is frozen at commit `570b775`, which every run above used. The ECO revision changes no RTL.
 
 ## What is open
 
-- The mutant score over all modules (24 of 30). Each survivor was traced through the RTL: five change no
-  output for any input within the specification, and the sixth changes one normaliser output by 1 LSB on a
-  few thousand of 1.6e9 inputs, which no tile reaches so far. The reasoning is in `signoff/pending`.
-- The ECO revision's whole sign-off (`eco-2`) is SIGNOFF OPEN on the same mutant score and on the frozen
-  check, which sign-off cannot judge because round 1 changed nothing (a `tool:` row in `signoff/pending`;
-  `scripts/eco_budget.py` stands in). Its GDS is byte-identical to the base's.
-- The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as sign-off's release does over 10,000
-  cells.
+- The SRAM clock pin slew on the released base (above): the early tap's buffer drives a long wire to one macro.
+  The fix belongs in the clock tree stage and needs a new base and sign-off.
+- The mutant score over all modules: 25 of 30 against 26. The five survivors cannot change an output for inputs
+  within the specification (probe builds over all twelve bench runs, reasons in `signoff/pending`), and
+  sign-off's proofs do not close them in their time.
+- The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
+  judge, and the 133 MHz revision is not signed off.
+- Synthesis stays at 7.52 ns, because every netlist synthesized for 7.8125 ns left multiplier cones undecided
+  in the equivalence proof (record *Base built to its own period*).
+- The flow's timer reads output ports 0.08 to 0.18 ns worse than sign-off. It is pessimistic only.
+- The release runs (`--release`) were made on the base-3 layout, the first base of this release cycle, and
+  failed on the mutant score (and the frozen check for the ECO revision); they were not repeated on base-4.
+- Not run: the kit's extra DRC rules, metal density, and the inside of the SRAM macros, which DRC and LVS take as
+  the kit's black boxes.
 
 ## Building
 
@@ -62,9 +103,10 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants under sign-off, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching, placement |
-| `make finish` | clock trees, routing, fill, final database, netlists, SPEF, LEF, Liberty per corner and GDS |
-| `make signoff` | the routed base, the project's own checks, then `signoff run signoff/copper_dme.toml` |
-| `make eco` | ECO round 1 on a copy of the routed base (`eco/`), with its own sign-off in `signoff/copper_dme_eco.toml` |
+| `make finish` | clock trees, routing, fill, final database, netlists, extraction per corner, timing, Liberty per corner and GDS |
+| `make handoff`, `make eco-handoff` | each revision's hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode); plain `make` builds both |
+| `make eco` | up to three ECO rounds on a copy of the routed base (`eco/`), each extracted, timed, budgeted and proved equivalent |
+| `make signoff` | both revisions to GDS, the project's own checks, then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
 `build/` is scratch and is never committed. Each stage reruns only when the content of its inputs changes.
 
@@ -77,7 +119,7 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `tests/unit/`, `tests/scan/`, `tests/xcheck/` | unit benches, the scan shift simulation, the four-state reset check |
 | `model/` | the bit-exact reference model and scene generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `eco/`, `scripts/` | layout stages, the ECO round, the project's own checks and the layout picture |
+| `flow/`, `eco/`, `scripts/` | layout stages, the ECO rounds, the project's own checks, the timing correlation and the layout picture |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, the layout picture |
