@@ -30,7 +30,7 @@ rel-e   7b61395      ECO release         --             +0.014 (0)       +0.072 
 eq-1    0af4804      equivalence trials  --             --               --      --          --     see record
 base-4  0af4804      whole sign-off      +0.221 (0)     --               +0.048  --          0 [3]  1.93 mm2, 61%
 eco-r2  0af4804      ECO rounds 1 to 3   --             +0.076 (0)       +0.048  --          0      unchanged
-eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048 --          0 [3]  as base-4
+eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048  --          0 [3]  as base-4
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
