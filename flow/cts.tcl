@@ -100,10 +100,15 @@ puts [format "tree balance: %d buffers, cfg_clk %.3f ns early" [llength $balance
 # EARLY MACRO CLOCK
 # The SRAM inputs need about 1.05 ns of hold at the slow corner, so every macro clock pin is taken from the
 # tree 0.8 ns ahead of the mean register latency of its clock. A buffer beside the tap's driver carries the
-# clock to the macro pin, so the tap net itself gains one light load. The tap is a net of the same polarity
+# clock towards the macro pin, so the tap net itself gains one light load. The tap is a net of the same polarity
 # below the macro's own clock source (the port, or the unit's clock gate).
+# A tap can lie over 1,500 um from its macro. One buffer driving that wire alone passed the macro pin's slew
+# limit at the slow corner, so the wire is cut into pieces of at most 250 um, the spacing of the tree's own
+# buffers, with a repeater at each cut on the straight line from tap to pin, moved out of any macro's halo.
 set macro_lead 0.8
 set tap_cell sg13g2_buf_8
+set tap_segment 250.0           ;# um
+set macro_halo 20.0             ;# um, as in the floorplan
 
 proc tree_nets {net} {
   set found {}
@@ -147,7 +152,7 @@ proc tap_candidates {inst source} {
   lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
   set candidates {}
   foreach {net parity} [tree_nets [source_net $source]] {
-    if {$parity || [loads_of $net] >= 8 || [string match *_clock [$net getName]]} continue
+    if {$parity || [loads_of $net] >= 8 || [string match *.u_macro_clock* [$net getName]]} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -183,17 +188,85 @@ proc tree_root {net} {
   return [list port [[lindex [$net getBTerms] 0] getName]]
 }
 
-proc move_tap {cells net x y} {
-  set input [[lindex $cells 0] findITerm [expr {[[lindex $cells 0] findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-  $input disconnect
-  $input connect $net
-  foreach cell $cells {
-    $cell setLocation $x $y
-  }
+# Macro outlines grown by the halo, in database units.
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set grow [expr {round($macro_halo * $dbu)}]
+  lappend keep_out [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 
-# The delay from tap to macro pin is taken as that of its cells plus a share per um of wire, and the share is
-# measured again after each try; at most four tries, and the best one stays.
+# A point inside a macro's halo moves 2 um beyond the nearest edge of the halo.
+proc clear_point {x y} {
+  global keep_out dbu
+  set step [expr {round(2.0 * $dbu)}]
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+                    [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] gap x y
+  }
+  return [list $x $y]
+}
+
+# tap_chain: the cells that carry a tap net to a macro pin (a clock gate for a gated macro, then a buffer at the
+# tap and repeaters towards the pin). A chain built before for the macro is taken down first.
+set chain_cells [dict create]
+proc tap_chain {inst net x y gated original} {
+  global chain_cells gate_master tap_cell tap_segment
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set name [$inst getName]
+  set pin [$inst findITerm A_CLK]
+  $pin disconnect
+  if {[dict exists $chain_cells $name]} {
+    foreach cell [dict get $chain_cells $name] {
+      set output [output_of $cell]
+      set old [$output getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $old
+    }
+  }
+  set cells {}
+  set feed $net
+  if {$gated} {
+    set gate [odb::dbInst_create $block $gate_master ${name}_gate]
+    foreach enable {GATE SCE} {
+      [$gate findITerm $enable] connect [[$original findITerm $enable] getNet]
+    }
+    [$gate findITerm CLK] connect $feed
+    set feed [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm GCLK] connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend cells $gate
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($distance / $tap_segment)))}]
+  set master [[ord::get_db] findMaster $tap_cell]
+  for {set i 0} {$i < $count} {incr i} {
+    set cell_name [expr {$i == 0 ? "${name}_clock" : "${name}_clock$i"}]
+    set buffer [odb::dbInst_create $block $master $cell_name]
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block $cell_name]
+    [$buffer findITerm X] connect $feed
+    set fraction [expr {double($i) / $count}]
+    lassign [clear_point [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}]] at_x at_y
+    $buffer setLocation $at_x $at_y
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+  }
+  $pin connect $feed
+  dict set chain_cells $name $cells
+  return $cells
+}
+
+# The delay from tap to macro pin is taken as that of its first cells plus a share per um of repeated wire, and
+# the share is measured again after each try; at most four tries, and the best one stays.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set wire_delay 0.0004           ;# ns per um, first guess
 set macro_target [expr {$clk_mean - $macro_lead}]
@@ -209,7 +282,9 @@ foreach {inst source} $macro_sources {
   } else {
     set candidates [tap_candidates $inst $source]
   }
-  set cells {}
+  if {!$gated} {
+    set original ""
+  }
   set per_um $wire_delay
   set best ""
   for {set try 1} {$try <= 4} {incr try} {
@@ -224,49 +299,29 @@ foreach {inst source} $macro_sources {
       }
     }
     lassign $chosen net x y arrival distance
-    if {![llength $cells]} {
-      set pin [$inst findITerm A_CLK]
-      if {$gated} {
-        set gate [odb::dbInst_create $block $gate_master ${name}_gate]
-        foreach enable {GATE SCE} {
-          [$gate findITerm $enable] connect [[$original findITerm $enable] getNet]
-        }
-        [$gate findITerm CLK] connect $net
-        set gated_net [odb::dbNet_create $block ${name}_gated]
-        [$gate findITerm GCLK] connect $gated_net
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        $pin connect $gated_net
-        lappend cells $gate
-      } else {
-        $pin connect $net
-      }
-      set cell [insert_buffer -buffer_cell $tap_cell -load_pins [list [get_pins $name/A_CLK]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${name}_clock -net_name ${name}_clock]
-      lappend cells [$block findInst [get_full_name $cell]]
-    } else {
-      move_tap $cells $net $x $y
-    }
+    tap_chain $inst $net $x $y $gated $original
     estimate_parasitics -placement
     set latency [rise_latency $name/A_CLK clk]
     set miss [expr {$latency - $macro_target}]
     if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
-      set best [list $chosen $miss]
+      set best [list $chosen $miss $try]
     }
     if {abs($miss) < 0.05} break
     if {$distance > 20.0} {
       set per_um [expr {max(0.0, ($latency - $arrival - $cell_delay) / $distance)}]
     }
   }
-  lassign $best chosen miss
+  lassign $best chosen miss best_try
   lassign $chosen net x y arrival distance
-  move_tap $cells $net $x $y
+  if {$best_try != $try} {
+    tap_chain $inst $net $x $y $gated $original
+  }
+  set cells [dict get $chain_cells $name]
   foreach cell $cells {
     lappend taps [$cell getName]
   }
-  lappend tap_report [format "%-28s tap %-24s at %.3f ns, %.0f um away, %+.3f ns off the aim" \
-    $name [$net getName] $arrival $distance $miss]
+  lappend tap_report [format "%-28s tap %-24s at %.3f ns, %.0f um away, %d cells, %+.3f ns off the aim" \
+    $name [$net getName] $arrival $distance [llength $cells] $miss]
 }
 global_connect
 puts [join $tap_report "\n"]

@@ -67,7 +67,7 @@ def cell_units(text):
 
 
 def is_clock_cell(name, master):
-    return name.startswith(("clkbuf", "cfg_clk_balance")) or name.endswith(("_clock", "_gate")) or "slgcp" in master
+    return name.startswith(("clkbuf", "cfg_clk_balance")) or re.search(r"_(clock\d*|gate)$", name) or "slgcp" in master
 
 
 def write_png(path, image):
