@@ -252,7 +252,7 @@ proc tap_chain {inst net x y gated original} {
     set cell_name [expr {$i == 0 ? "${name}_clock" : "${name}_clock$i"}]
     set buffer [odb::dbInst_create $block $master $cell_name]
     [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block $cell_name]
+    set feed [odb::dbNet_create $block ${cell_name}_net]
     [$buffer findITerm X] connect $feed
     set fraction [expr {double($i) / $count}]
     lassign [clear_point [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}]] at_x at_y
