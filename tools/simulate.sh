@@ -16,4 +16,9 @@ for word in "$@"; do
 done
 
 # The kit's SRAM models need FUNCTIONAL; benches without a timescale run in nanoseconds.
-exec poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f "$list" --top "$top" --seed "$seed" $words
+# SIM_THREADS pins the build and the run to that many threads, for runs side by side.
+threads=""
+if [ -n "$SIM_THREADS" ]; then
+  threads="--threads $SIM_THREADS --build-threads $SIM_THREADS"
+fi
+exec poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -f "$list" --top "$top" --seed "$seed" $threads $words
