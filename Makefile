@@ -17,7 +17,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
-.PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan scan pdn gplace stitch place equiv early check-floorplan survivors ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: handoff eco-handoff
@@ -116,11 +116,18 @@ check-floorplan: $(BUILD)/3_3_place.odb
 	  || { grep -v INFO $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -v INFO $(BUILD)/logs/check_floorplan.log
 
+# SURVIVING MUTANTS
+# The bench runs with a monitor that fails if any of the five surviving mutants' differences would be stored
+# or read, then once more with one condition inverted, which must fail.
+survivors:
+	tests/survivors/run.sh $(abspath $(BUILD))/survivors
+	tests/survivors/run.sh --self-test $(abspath $(BUILD))/survivors_self_test
+
 ci: place equiv early check-floorplan
 
 # SIGN-OFF
 # The routed base with its views, the project's own checks of what sign-off does not measure, then sign-off.
-signoff: finish check-floorplan check-clocks scan-sim xcheck
+signoff: finish check-floorplan check-clocks scan-sim xcheck survivors
 	signoff run $(SIGNOFF)
 	$(MAKE) eco-signoff
 
