@@ -125,8 +125,10 @@ First round
      - medium
      - SRAM clocks from an early tap about 0.8 ns ahead of the registers.
      - routed base at both corners: hold WNS +0.011 ns with 2,124 hold
-       buffers, SRAM clock taps 0.73 to 0.90 ns ahead. Sign-off has not yet
-       confirmed it.
+       buffers, SRAM clock taps 0.73 to 0.90 ns ahead. Sign-off's hold checks
+       pass on the released base (run ``base-5``: +0.058 ns fast), with the
+       tap wires repeated every 250 µm, after one unrepeated tap wire broke an
+       SRAM clock pin's slew limit in run ``base-4``.
    * - R11
      - Fixed band heights of 180, 350 and 420 µm put band C at 60 to 70%
        local density while band A sits near 25%.
@@ -326,7 +328,7 @@ reviewed again against the budgets, with the routed base's figures.
      - runs ``scratch-A`` and ``scratch-B``: either base meets 7.52 ns.
        Synthesis stays at 7.52 ns because the netlist synthesized for
        7.8125 ns could not be proved equal to the RTL; repair moved to
-       7.8125 ns (run ``base-4``)
+       7.8125 ns (runs ``base-4`` and ``base-5``)
    * - E2
      - An empty round leaves the revision equal to the base, and sign-off
        judges a frozen table only against a changed layout.

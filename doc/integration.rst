@@ -88,10 +88,10 @@ Inside the block each clock has its own tree from the south-edge centre, with
 an insertion delay of at most 3.0 ns at the slow corner to match the
 neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
 sizing in the ECO rounds. On the slow corner's max-RC extraction the base
-reaches the ``clk`` registers in 2.294 to 2.870 ns, 0.17 ns over that build
-target and within the cap, and in at most 1.208 ns at the fast corner (clock
-check of the base built at ``0af4804``). The ``clk`` and ``cfg_clk`` trees are
-balanced to each other, their mean register latencies 0.025 ns apart at the
+reaches the ``clk`` registers in 2.282 to 2.815 ns, 0.115 ns over that build
+target and within the cap, and in at most 1.198 ns at the fast corner (clock
+check of the base built at ``dc65f39``). The ``clk`` and ``cfg_clk`` trees are
+balanced to each other, their mean register latencies 0.015 ns apart at the
 slow corner. The SRAM clock pins take an early tap of the ``clk`` tree, about
 0.8 ns ahead of the registers, which the top does not see.
 

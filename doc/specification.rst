@@ -1118,12 +1118,14 @@ Clocking
   cross between the two every cycle.
 - Every SRAM ``A_CLK`` is taken from a tap of its clock's tree 0.8 ns ahead
   of the mean register latency (section *Macro clock*), through an
-  ``sg13g2_buf_8`` beside the tap's driver. A macro behind a unit clock gate
+  ``sg13g2_buf_8`` beside the tap's driver and a repeater every 250 µm on the
+  way to the macro pin, since one buffer on a wire of over 1 mm broke the pin's
+  slew limit. A macro behind a unit clock gate
   gets a copy of that gate at the tap, with the same enables, because the
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
-The routed base (commit ``0af4804``), on the slow corner's max-RC extraction
+The routed base (commit ``dc65f39``, run ``base-5``), on the slow corner's max-RC extraction
 with sign-off's rules, gives these latencies in functional mode (early and late
 latencies with the 5% derates, from the clock check):
 
@@ -1135,16 +1137,16 @@ latencies with the 5% derates, from the clock check):
      - latency
      - against the target
    * - ``clk`` registers (18,499)
-     - 2.294 to 2.870 ns
-     - 0.170 ns over the 2.7 ns build target, 0.130 ns under the cap
+     - 2.282 to 2.815 ns
+     - 0.115 ns over the 2.7 ns build target, 0.185 ns under the cap
    * - ``cfg_clk`` registers (262)
-     - 2.348 to 2.617 ns
-     - mean 0.025 ns under the ``clk`` mean, after the balance buffers
+     - 2.351 to 2.620 ns
+     - mean 0.015 ns under the ``clk`` mean, after the balance buffers
 
-The SRAM clock taps land 0.68 to 0.92 ns ahead of the mean register latency
+The SRAM clock taps land 0.74 to 0.90 ns ahead of the mean register latency
 at the tree stage. Against the first base these latencies are about 0.3 ns
 longer, because they are now read on max RC and the platform's Liberty, as
-sign-off reads them. The build target is missed by 0.17 ns, so 0.13 ns rather
+sign-off reads them. The build target is missed by 0.115 ns, so 0.185 ns rather
 than 0.3 ns is left for clock-buffer sizing in the ECO rounds. Sign-off's clock
 check passes on this tree.
 
@@ -1252,9 +1254,9 @@ The port budgets count from the mean clock arrival at the registers:
 Where the base stands
 ---------------------
 
-The released base was rebuilt at commit ``0af4804``, with synthesis at
-7.52 ns and repair at 7.8125 ns. Its figures (run ``base-4``, and the first
-ECO round's start on sign-off's extraction):
+The released base was rebuilt at commit ``dc65f39``, with synthesis at
+7.52 ns, repair at 7.8125 ns and the SRAM clock taps repeated. Its figures
+(run ``base-5``, and the first ECO round's start on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -1264,8 +1266,8 @@ ECO round's start on sign-off's extraction):
      - at 7.8125 ns
      - at 7.52 ns
    * - setup WNS, slow corner
-     - +0.221 ns
-     - +0.076 ns
+     - +0.393 ns
+     - +0.248 ns
    * - setup TNS
      - 0
      - 0
@@ -1273,19 +1275,18 @@ ECO round's start on sign-off's extraction):
      - 0 and 0
      - 0 and 0
    * - hold WNS, fast corner
-     - +0.048 ns
-     - +0.048 ns
-   * - placed instances
-     - 87,400
+     - +0.058 ns
+     - +0.058 ns
+   * - placed cells
+     - 85,584
      -
    * - standard-cell area
-     - 1.927 mm² (61% with the macros)
+     - 1.909 mm² (61% with the macros)
      -
 
 No endpoint fails at 7.52 ns on the routed base, so the ECO rounds have
-nothing to repair, and the ECO revision's layout is the base's. One SRAM clock
-pin exceeds its slew limit by 2% (``u_loader.u_rw1.u_macro``), because its
-tap buffer sits by the tap's driver and drives the whole wire to the macro.
+nothing to repair, and the ECO revision's layout is the base's. Every pin
+meets its Liberty slew, capacitance and fanout limits.
 
 ECO plan
 ========

@@ -3,7 +3,8 @@ ECO rounds to 7.52 ns on the rebuilt base
 
 The ECO revision raises the routed base to 7.52 ns, with ``cfg_clk`` at 15.04 ns, by up to three rounds on its
 database (``make eco``, eight threads). The rounds ran twice: on the base of run ``base-3`` (commit ``d3bef6f``,
-the figures below) and on the released base of run ``base-4`` (commit ``0af4804``), with the same outcome. Each round
+the figures below), on the base of run ``base-4`` (commit ``0af4804``) and on the released base of run ``base-5``
+(commit ``dc65f39``), with the same outcome. Each round
 starts from the previous one's database, extracts its start with sign-off's rules at both corners as a step of
 its own, times it in ``func`` and ``shift`` at the slow corner (max RC) and the fast corner (min RC), and
 repairs only what fails there, within 3% of the base's instances.
@@ -63,6 +64,12 @@ On the released base (``base-4``) the three rounds are empty as well. Their star
 the slow corner and hold +0.048 ns at the fast one at 7.52 ns, with no failing endpoint; the budget is 2,622
 instances a round (3% of 87,412), 0 are touched, the three netlists are proved equal to the synthesized one,
 and the ``clk`` registers' insertion is 2.870 ns on max RC, within the 3.0 ns cap.
+
+On the base rebuilt with repeated SRAM clock taps (``base-5``, commit ``dc65f39``, run ``eco-r3``) the three
+rounds are empty again. Their start reads setup +0.248 ns at the slow corner and hold +0.058 ns at the fast one
+at 7.52 ns, with no failing endpoint in either mode; the budget is 2,567 instances a round (3% of 85,596, fill
+left out), 0 are touched, the three netlists are proved equal, and the ``clk`` registers' insertion is 2.815 ns
+on max RC.
 
 Consequence for sign-off
 ------------------------

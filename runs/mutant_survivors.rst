@@ -1,0 +1,63 @@
+Surviving mutants: monitor over the bench runs
+==============================================
+
+Sign-off's mutant check catches 25 of the 30 mutants drawn over all modules, one short of its bar. The five
+survivors are each left undecided by sign-off's own equivalence proof, which stops at 20 CPU seconds a mutant;
+with four times sign-off's patience (run ``mut-4``) the limit was unchanged. Three rounds of new bench runs
+caught the CORDIC mutant and none of these five. We read each of them as a change that no input within the
+specification can bring to an output. As the smallest check of our own that stands in for the undecided proofs,
+``tests/survivors/run.sh`` (``make survivors``) runs the twelve runs of the top-level testbench with a monitor
+bound beside the design.
+
+For each survivor the monitor counts (a) the clock edges at which the mutated point would differ from the
+design, and (b) the events that would store or read that difference. Any (b) event fails the run. The monitor
+also checks its own model of the design against the design's signals (for example that ``rdata`` follows
+``dout`` one edge later, and that ``outlier_max`` is 0 until it is first loaded), so that a wrong path or a
+pipeline offset cannot pass as a zero.
+
+=========  ====================================================  =========================================
+survivor   point                                                 (b) counts
+=========  ====================================================  =========================================
+4          ``u_loader.u_ww_pair.order`` stuck at 1               warp edges, idle, both windows ready,
+                                                                 order 0
+5          ``~we_q`` stuck at 1 in ``u_engine.u_s3`` read enable  S3 data captured after a write and
+                                                                 before the next read
+12         ``u_mesh.outlier_max`` not reset                      median tests that use a value taken
+                                                                 before the first load
+15         framer ``busy`` stuck at 1 in ``expect_tag_next``      edges that would store the changed tag
+27         bit 1 of the S3 write mask stuck at 1                 reads of a word whose high half a low-half
+                                                                 write overwrote, before it is restored
+=========  ====================================================  =========================================
+
+Results (run ``surv-1``, commit ``5978578``), a/b per survivor::
+
+  run            bench     s       4 a/b       5 a/b      12 a/b      15 a/b      27 a/b model
+  workload       PASS      3   1190874/0    147648/0       314/0         0/0     49152/0     0
+  reset_clk      PASS      1    145797/0     19994/0      1019/0         0/0      6656/0     0
+  reset_both     PASS      2    133423/0     18456/0      1045/0         0/0      6144/0     0
+  reset_phases   PASS      2    145269/0     18456/0      2009/0         0/0      6144/0     0
+  east           PASS      1    104997/0     16149/0       603/0         0/0      5376/0     0
+  stream_errors  PASS      2    157666/0     26915/0       320/0         0/0      8960/0     0
+  tiles          PASS      1    148216/0     21532/0       314/0         0/0      7168/0     0
+  uniform        PASS      1    143524/0     19994/0       314/0         0/0      6656/0     0
+  control        PASS      1    124795/0     16149/0       626/0         0/0      5376/0     0
+  lane_one       PASS      2    194556/0     36143/0       735/0         0/0     12032/0     0
+  normalizer     PASS      2    186428/0     27684/0       320/0         0/0      9216/0     0
+  buffers        PASS      2    191092/0     23070/0       314/0         0/0      7680/0     0
+  SURVIVORS PASS
+
+No difference is stored or read in any run. The mutated points of 4, 5, 12 and 27 do differ, often; that of 15
+never does. The events that (b) watches for do occur in other forms (the workload captures S3 data 196,992 times
+and makes 576 median tests), so the zeros are not from an idle design.
+
+The runner fails when a run fails, times out or prints no count for a survivor. ``run.sh --self-test`` runs the
+control case with survivor 5's condition inverted (reads tagged instead of writes), and fails as it must::
+
+  control        FAIL      1    124795/0 16149/21546       626/0         0/0      5376/0     0
+  SURVIVOR FAIL 5: 21546 events store or use the difference
+  SELF-TEST PASS: the inverted survivor 5 condition failed the check
+
+Limits of this check: it follows each difference only to the first register or read that would keep or use it,
+and does not simulate the mutated design. It covers the twelve bench runs, not every input. It ran in the
+team's simulator, not in the one that sign-off uses for the bench. The mutant score stays open in
+``signoff/pending`` as a tool item.
