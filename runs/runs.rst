@@ -31,6 +31,12 @@ eq-1    0af4804      equivalence trials  --             --               --     
 base-4  0af4804      whole sign-off      +0.221 (0)     --               +0.048  --          0 [3]  1.93 mm2, 61%
 eco-r2  0af4804      ECO rounds 1 to 3   --             +0.076 (0)       +0.048  --          0      unchanged
 eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048  --          0 [3]  as base-4
+base-5  dc65f39      whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  1.91 mm2, 61%
+ant-1   dc65f39      antenna, strict     --             --               --      --          0 [5]  as base-5
+eco-r3  dc65f39      ECO rounds 1 to 3   --             +0.248 (0)       +0.058  --          0      unchanged
+surv-1  5978578      survivor monitor    --             --               --      --          --     0 of 5 reached
+eco-5   dc65f39      ECO sign-off        --             +0.247 (0)       +0.058  --          0 [3]  as base-5
+base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -83,7 +89,20 @@ eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048 
   eco-4: ``signoff run signoff/copper_dme_eco.toml --record`` on that revision. Records in *Sign-off of the
   released base, run 4* and *ECO rounds to 7.52 ns on the rebuilt base*.
 
+- base-5: ``signoff run signoff/copper_dme.toml --record`` on the base rebuilt with the SRAM clock taps
+  repeated every 250 um; every electrical limit met, SIGNOFF FAIL only on the stale pending row for the old
+  slew miss, mutants open. ant-1: the kit's antenna deck with diodes counted only where already joined, KLayout
+  on base-5's GDS. eco-r3: ``make eco eco-handoff`` on it, three empty rounds. Records in *Sign-off of the base
+  with repeated SRAM clock taps, run 5* and *ECO rounds to 7.52 ns on the rebuilt base*.
+- surv-1: ``make survivors``, the bench runs with the surviving-mutant monitor, and its self-test. Record in
+  *Surviving mutants: monitor over the bench runs*.
+- eco-5: ``signoff run signoff/copper_dme_eco.toml --record`` on eco-r3's layout; SIGNOFF OPEN on mutants and the
+  frozen check. base-6: the base's whole sign-off again with ``--record`` after the stale row was removed.
+  Record in *Release 1.0 sign-off runs*.
+
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
 [3] Main, back-end and well decks; the extra rules left out.
 [4] With the flow changes of ``feb8965`` in the worktree.
+[5] Antenna rules only.
+[6] Layout built at ``dc65f39``; the later commits change no layout input.

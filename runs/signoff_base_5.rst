@@ -51,7 +51,7 @@ Every slew, capacitance and fanout item passed. The one failing item is the pend
 had nothing left to excuse; the row was removed (commit ``5978578``). The worst slew on a macro input is now
 0.293 ns at the slow corner (``u_loader.u_st1.u_macro/A_DIN[11]``, limit 0.595 ns), and the project's clock
 check finds no clock pin over 0.170 ns (slow), SRAM clock pins included. The run was repeated with the row
-removed (record *Release runs*, run ``base-6``).
+removed (run ``base-6``, record *Release 1.0 sign-off runs*).
 
 =======================================  ==============  ==============
 figure                                   base-4          base-5

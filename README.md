@@ -8,19 +8,21 @@ over three tile rows, and resamples a second pass of the reference windows throu
 reference and the mesh nodes go east to the defect comparator. It is one flat block, `copper_dme`, in IHP
 SG13G2, with twelve SRAM macros. The base revision is built for 128 MHz (7.8125 ns); the 133 MHz revision
 (7.52 ns) is made by timing ECO rounds on the routed base. Neither revision is signed off. The base's sign-off
-verdict is SIGNOFF FAIL on one SRAM clock pin's slew (2% over its limit) with the mutant score open, and the ECO
-revision adds the frozen check, which sign-off cannot judge because the rounds had nothing to change.
+verdict is SIGNOFF OPEN on the mutant score alone (run base-6), and the ECO revision's is SIGNOFF OPEN on the
+mutant score and on the frozen check, which sign-off cannot judge because the rounds had nothing to change
+(run eco-5).
 
 ![Routed base at release 1.0: macros in light grey; cells coloured by the unit whose registers they are wired to (orange loader, blue transform engine, purple peak fitter, green mesh fitter, red warp, yellow register file and bridge, cyan clock tree)](runs/copper_dme_routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF.
+The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (run base-5).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `0af4804`
-(synthesis at 7.52 ns, physical repair at 7.8125 ns); the later commits change documents only. Figures below
-name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command passed at
-`0af4804` in 17 minutes in a fresh clone.
+Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `dc65f39`
+(synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated); the later commits change the
+documents, the sign-off records, the pending list and the project's own checks, and no layout input. Figures
+below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command passed at
+`204928f` in 16 minutes in a fresh clone.
 
 ## Targets and results: base revision, 128 MHz
 
@@ -29,48 +31,50 @@ extracted from the layout.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock | 7.8125 ns (128 MHz) | setup slack +0.221 ns, hold +0.048 ns, both modes, every corner | base-4, 0af4804 | met |
-| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.076 ns slow, hold +0.048 ns fast, 0 failing endpoints (flow's timer on sign-off's extraction) | ECO round 1 start, 0af4804 | met |
-| electrical | Liberty's slew, capacitance and fanout limits | one pin over: SRAM clock `u_loader.u_rw1.u_macro/A_CLK` 0.606 ns against 0.595 ns (slow) | base-4 | open, in `signoff/pending` |
-| tile interval | at most 6,400 cycles | 6,246 | base-4 (bench `workload`) | met |
-| row interval | at most 207,500 cycles | 199,872 | base-4 (bench `workload`) | met |
-| insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 2.294 to 2.870 ns, slow corner, max RC | own clock check, 0af4804 | cap met; 0.17 ns over the build target |
-| SRAM clock tap | about 0.8 ns ahead | 0.68 to 0.92 ns ahead at the slow corner, tree stage | flow/cts.tcl report, 0af4804 | met |
-| static IR drop | 2% per rail, this level's share of 3% | 0.112% | base-4 | met |
-| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-4 goal, `make check-floorplan` | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-4 routing, `make check-floorplan` | met |
-| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 87,400 placed | base-4 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
-| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 0af4804 | met |
-| power | none set | 105.3 mW on the workload | base-4 | recorded |
-| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-4 | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-4 | open, three attempts in `signoff/pending` |
+| main clock | 7.8125 ns (128 MHz) | setup slack +0.393 ns, hold +0.058 ns, both modes, every corner | base-5, dc65f39 | met |
+| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.247 ns slow, hold +0.058 ns fast, 0 failing endpoints | eco-5 (sign-off of the ECO revision, whose layout is this one), dc65f39 | met |
+| electrical | Liberty's slew, capacitance and fanout limits | every pin within them; worst macro input slew 0.293 ns against 0.595 ns (slow) | base-5 | met |
+| tile interval | at most 6,400 cycles | 6,246 | base-5 (bench `workload`) | met |
+| row interval | at most 207,500 cycles | 199,872 | base-5 (bench `workload`) | met |
+| insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 2.282 to 2.815 ns, slow corner, max RC | own clock check, dc65f39 | cap met; 0.115 ns over the build target |
+| SRAM clock tap | about 0.8 ns ahead | 0.74 to 0.90 ns ahead at the slow corner, tree stage | flow/cts.tcl report, dc65f39 | met |
+| static IR drop | 2% per rail, this level's share of 3% | 0.145% | base-5 | met |
+| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-5 goal, `make check-floorplan` | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-5 routing, `make check-floorplan` | met |
+| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,584 placed | base-5 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
+| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 204928f | met |
+| power | none set | 105.1 mW on the workload | base-5 | recorded |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-5 | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-5 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | internal endpoints within 4 ps; output ports 0.08 to 0.18 ns pessimistic | corr-1, bf1613d | met inside, open at the ports |
 
-Run base-4 passes 27 checks; electrical fails on the one pin above and the mutant score is open. The slew
-item was listed in `signoff/pending` after the run, with its figure and cause, so the same results now read
-SIGNOFF OPEN; the design is not signed off either way. DRC ran the
-kit's main, back-end and well decks; the kit's extra rules are left out, as sign-off's release leaves them out
-over 10,000 cells.
+Run base-5 passed every check but two: the mutant score, which is open, and an item of the electrical check
+that only said that the pending row for the old slew miss had nothing left to excuse. The row was removed and
+the base was signed off again at `3fb9749` (run base-6): `SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record`. DRC ran the kit's main, back-end and well decks; the
+kit's extra rules are left out, as sign-off's release leaves them out over 10,000 cells. A stricter copy of
+the kit's antenna deck found no violation on the base's GDS (run ant-1).
 
 ## Targets and results: ECO revision, 133 MHz
 
-Sign-off of the revision (run eco-4, `signoff run signoff/copper_dme_eco.toml --record`, on the layout of
-`make eco` at 0af4804) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
+Sign-off of the revision (run eco-5, `signoff run signoff/copper_dme_eco.toml --record`, on the layout of
+`make eco` at dc65f39) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
 the base.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.075 ns (slow), +2.150 ns (fast), hold +0.048 ns, both modes, every corner, 0 failing endpoints | eco-4, 0af4804 | met |
-| ECO rounds | at most 3, each at most 3% of the base's instances (2,622) | 3 rounds, each empty: 0 added, resized or moved | `make eco` and `make eco-budget`, 0af4804 | met; nothing was left to repair |
-| frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-4 frozen check, `make eco-budget` | open: sign-off judges a frozen table only against a changed layout |
-| equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | `make eco-equiv`, 0af4804 | met |
-| insertion delay | at most 3.0 ns on max RC after each round | 2.870 ns | round reports, 0af4804 | met |
-| electrical | Liberty's limits | the base's SRAM clock pin, 2% over | eco-4 | open, as for the base |
-| power | none set | 109.4 mW on the workload at 7.52 ns | eco-4 | recorded |
-| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-4 | open |
+| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.247 ns (slow), +2.234 ns (fast), hold +0.058 ns, both modes, every corner, 0 failing endpoints | eco-5, dc65f39 | met |
+| ECO rounds | at most 3, each at most 3% of the base's instances (2,567) | 3 rounds, each empty: 0 added, resized or moved | `make eco` (eco-r3), dc65f39 | met; nothing was left to repair |
+| frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-5 frozen check, round budgets | open: sign-off judges a frozen table only against a changed layout |
+| equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | eco-r3, dc65f39 | met |
+| insertion delay | at most 3.0 ns on max RC after each round | 2.815 ns | round reports, dc65f39 | met |
+| electrical | Liberty's limits | every pin within them | eco-5 | met |
+| static IR drop | 2% per rail | 0.150% | eco-5 | met |
+| power | none set | 109.2 mW on the workload at 7.52 ns | eco-5 | recorded |
+| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-5 | open, as for the base |
 
-The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF FAIL copper_dme_eco (not signed off): 27 passed; failed: electrical; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns, so
-no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
+The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF OPEN copper_dme_eco (not signed off): 28
+passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns,
+so no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
 work.
 
 ## RTL freeze
@@ -79,20 +83,20 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 
 ## What is open
 
-- The SRAM clock pin slew on the released base (above): the early tap's buffer drives a long wire to one macro.
-  The fix belongs in the clock tree stage and needs a new base and sign-off.
-- The mutant score over all modules: 25 of 30 against 26. The five survivors cannot change an output for inputs
-  within the specification (probe builds over all twelve bench runs, reasons in `signoff/pending`), and
-  sign-off's proofs do not close them in their time.
+- The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
+  sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
+  tool item. Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
+  five differences stored or read (record *Surviving mutants: monitor over the bench runs*). That check covers
+  the bench's inputs only, and is not a proof.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
   judge, and the 133 MHz revision is not signed off.
 - Synthesis stays at 7.52 ns, because every netlist synthesized for 7.8125 ns left multiplier cones undecided
   in the equivalence proof (record *Base built to its own period*).
 - The flow's timer reads output ports 0.08 to 0.18 ns worse than sign-off. It is pessimistic only.
-- The release runs (`--release`) were made on the base-3 layout, the first base of this release cycle, and
-  failed on the mutant score (and the frozen check for the ECO revision); they were not repeated on base-4.
+- The clock insertion misses its 2.7 ns build target by 0.115 ns (the 3.0 ns cap is met), which leaves
+  0.185 ns rather than 0.3 ns for clock-buffer sizing in ECO rounds.
 - Not run: the kit's extra DRC rules, metal density, and the inside of the SRAM macros, which DRC and LVS take as
-  the kit's black boxes.
+  the kit's black boxes. The stricter antenna deck was not tried on a layout with a known violation.
 
 ## Building
 
@@ -101,11 +105,12 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants under sign-off, the flow through placement, equivalence, early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants under sign-off, the surviving-mutant monitor and its self-test, the flow through placement, equivalence, early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching, placement |
 | `make finish` | clock trees, routing, fill, final database, netlists, extraction per corner, timing, Liberty per corner and GDS |
 | `make handoff`, `make eco-handoff` | each revision's hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode); plain `make` builds both |
 | `make eco` | up to three ECO rounds on a copy of the routed base (`eco/`), each extracted, timed, budgeted and proved equivalent |
+| `make survivors` | the twelve bench runs with the surviving-mutant monitor, then its self-test |
 | `make signoff` | both revisions to GDS, the project's own checks, then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
 `build/` is scratch and is never committed. Each stage reruns only when the content of its inputs changes.
