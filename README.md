@@ -32,20 +32,20 @@ extracted from the layout.
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | main clock | 7.8125 ns (128 MHz) | setup slack +0.393 ns, hold +0.058 ns, both modes, every corner | base-5, dc65f39 | met |
-| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.247 ns slow, hold +0.058 ns fast, 0 failing endpoints | eco-5 (sign-off of the ECO revision, whose layout is this one), dc65f39 | met |
-| electrical | Liberty's slew, capacitance and fanout limits | every pin within them; worst macro input slew 0.293 ns against 0.595 ns (slow) | base-5 | met |
-| tile interval | at most 6,400 cycles | 6,246 | base-5 (bench `workload`) | met |
-| row interval | at most 207,500 cycles | 199,872 | base-5 (bench `workload`) | met |
+| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.247 ns slow, hold +0.058 ns fast, 0 failing endpoints | eco-5 (sign-off of the ECO revision, whose layout is this one), 5978578 | met |
+| electrical | Liberty's slew, capacitance and fanout limits | every pin within them; worst macro input slew 0.293 ns against 0.595 ns (slow) | base-6, 3fb9749 | met |
+| tile interval | at most 6,400 cycles | 6,246 | base-5 (bench `workload`), dc65f39 | met |
+| row interval | at most 207,500 cycles | 199,872 | base-5 (bench `workload`), dc65f39 | met |
 | insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 2.282 to 2.815 ns, slow corner, max RC | own clock check, dc65f39 | cap met; 0.115 ns over the build target |
 | SRAM clock tap | about 0.8 ns ahead | 0.74 to 0.90 ns ahead at the slow corner, tree stage | flow/cts.tcl report, dc65f39 | met |
-| static IR drop | 2% per rail, this level's share of 3% | 0.145% | base-5 | met |
-| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-5 goal, `make check-floorplan` | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-5 routing, `make check-floorplan` | met |
-| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,584 placed | base-5 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
+| static IR drop | 2% per rail, this level's share of 3% | 0.145% | base-5, dc65f39 | met |
+| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-5 goal, `make check-floorplan`, dc65f39 | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-5 routing, `make check-floorplan`, dc65f39 | met |
+| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,584 placed | base-5, dc65f39 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
 | equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 204928f | met |
-| power | none set | 105.1 mW on the workload | base-5 | recorded |
-| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-5 | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-5 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1) |
+| power | none set | 105.1 mW on the workload | base-5, dc65f39 | recorded |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-5, dc65f39 | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-6, 3fb9749 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | internal endpoints within 4 ps; output ports 0.08 to 0.18 ns pessimistic | corr-1, bf1613d | met inside, open at the ports |
 
 Run base-5 passed every check but two: the mutant score, which is open, and an item of the electrical check
@@ -56,21 +56,21 @@ the kit's antenna deck found no violation on the base's GDS (run ant-1).
 
 ## Targets and results: ECO revision, 133 MHz
 
-Sign-off of the revision (run eco-5, `signoff run signoff/copper_dme_eco.toml --record`, on the layout of
-`make eco` at dc65f39) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
+Sign-off of the revision (run eco-5 at `5978578`, `signoff run signoff/copper_dme_eco.toml --record`, on the
+layout of `make eco` at `dc65f39`) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
 the base.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.247 ns (slow), +2.234 ns (fast), hold +0.058 ns, both modes, every corner, 0 failing endpoints | eco-5, dc65f39 | met |
+| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.247 ns (slow), +2.234 ns (fast), hold +0.058 ns, both modes, every corner, 0 failing endpoints | eco-5, 5978578 | met |
 | ECO rounds | at most 3, each at most 3% of the base's instances (2,567) | 3 rounds, each empty: 0 added, resized or moved | `make eco` (eco-r3), dc65f39 | met; nothing was left to repair |
 | frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-5 frozen check, round budgets | open: sign-off judges a frozen table only against a changed layout |
 | equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | eco-r3, dc65f39 | met |
 | insertion delay | at most 3.0 ns on max RC after each round | 2.815 ns | round reports, dc65f39 | met |
-| electrical | Liberty's limits | every pin within them | eco-5 | met |
-| static IR drop | 2% per rail | 0.150% | eco-5 | met |
-| power | none set | 109.2 mW on the workload at 7.52 ns | eco-5 | recorded |
-| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-5 | open, as for the base |
+| electrical | Liberty's limits | every pin within them | eco-5, 5978578 | met |
+| static IR drop | 2% per rail | 0.150% | eco-5, 5978578 | met |
+| power | none set | 109.2 mW on the workload at 7.52 ns | eco-5, 5978578 | recorded |
+| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-5, 5978578 | open, as for the base |
 
 The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF OPEN copper_dme_eco (not signed off): 28
 passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns,
