@@ -121,7 +121,7 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and reset synchronisers behind wrappers |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated cases (`tests/cases/gen_cases.py`) |
-| `tests/unit/`, `tests/scan/`, `tests/xcheck/` | unit benches, the scan shift simulation, the four-state reset check |
+| `tests/unit/`, `tests/scan/`, `tests/xcheck/`, `tests/survivors/` | unit benches, the scan shift simulation, the four-state reset check, the surviving-mutant monitor |
 | `model/` | the bit-exact reference model and scene generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `eco/`, `scripts/` | layout stages, the ECO rounds, the project's own checks, the timing correlation and the layout picture |
