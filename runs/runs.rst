@@ -37,6 +37,7 @@ eco-r3  dc65f39      ECO rounds 1 to 3   --             +0.248 (0)       +0.058 
 surv-1  5978578      survivor monitor    --             --               --      --          --     0 of 5 reached
 eco-5   dc65f39      ECO sign-off        --             +0.247 (0)       +0.058  --          0 [3]  as base-5
 base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
+rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -97,7 +98,8 @@ base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058 
 - surv-1: ``make survivors``, the bench runs with the surviving-mutant monitor, and its self-test. Record in
   *Surviving mutants: monitor over the bench runs*.
 - eco-5: ``signoff run signoff/copper_dme_eco.toml --record`` on eco-r3's layout; SIGNOFF OPEN on mutants and the
-  frozen check. base-6: the base's whole sign-off again with ``--record`` after the stale row was removed.
+  frozen check. base-6: the base's whole sign-off again with ``--record`` after the stale row was removed;
+  SIGNOFF OPEN on the mutant score alone. rel-b2: the base with ``--release``; SIGNOFF FAIL on the mutant score.
   Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.
