@@ -36,7 +36,39 @@ workload (105.1 mW against 109.2 mW); hold is +0.058 ns at the fast corner in bo
 Release runs
 ------------
 
-Not yet run on these layouts.
+Under the release bars nothing may be open, so an item that the whole runs leave open fails there.
+
+Base, run ``rel-b2`` (``signoff run signoff/copper_dme.toml --release``, commit ``cf62921``)::
+
+  PASS  electrical   19 of 19 items passed, 645 s
+  PASS  slack        42 of 42 items passed, 666 s
+  FAIL  mutants      1 of 2 items passed, 889 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+  PASS  ir           2 of 2 items passed, 2195 s
+  PASS  lvs          12 of 12 items passed, 2498 s
+  PASS  drc          3 of 3 items passed, 2547 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL copper_dme (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, run ``rel-e2`` (``signoff run signoff/copper_dme_eco.toml --release``, commit ``4e55397``)::
+
+  ERROR frozen       0 of 1 items passed, 43 s
+          error run: frozen.start is the final layout itself
+  PASS  electrical   19 of 19 items passed, 687 s
+  PASS  slack        42 of 42 items passed, 706 s
+  FAIL  mutants      1 of 2 items passed, 857 s
+  PASS  ir           2 of 2 items passed, 2255 s
+  PASS  lvs          12 of 12 items passed, 2501 s
+  PASS  drc          3 of 3 items passed, 2510 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen; not applicable: rebuilt, levels, faults
+
+Both revisions fail only on the items that their whole runs leave open: the mutant score, and for the ECO
+revision the frozen check, whose start is its own layout because the rounds changed nothing. Every other check
+passed, the record check included, so the figures of the whole runs stand. Release 1.0 is therefore not signed
+off.
 
 Earlier release runs
 --------------------

@@ -38,6 +38,7 @@ surv-1  5978578      survivor monitor    --             --               --     
 eco-5   dc65f39      ECO sign-off        --             +0.247 (0)       +0.058  --          0 [3]  as base-5
 base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
+rel-e2  4e55397 [6]  ECO release         --             +0.247 (0)       +0.058  --          0 [3]  as base-5
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -99,7 +100,8 @@ rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058 
   *Surviving mutants: monitor over the bench runs*.
 - eco-5: ``signoff run signoff/copper_dme_eco.toml --record`` on eco-r3's layout; SIGNOFF OPEN on mutants and the
   frozen check. base-6: the base's whole sign-off again with ``--record`` after the stale row was removed;
-  SIGNOFF OPEN on the mutant score alone. rel-b2: the base with ``--release``; SIGNOFF FAIL on the mutant score.
+  SIGNOFF OPEN on the mutant score alone. rel-b2: the base with ``--release``; SIGNOFF FAIL on the mutant score. rel-e2: the ECO
+  revision with ``--release``; SIGNOFF FAIL on the mutant score and the frozen check.
   Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.

@@ -77,6 +77,11 @@ passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`.
 so no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
 work.
 
+Under the release bars (`--release`) an open item fails. Run rel-b2 (base, at `cf62921`) ends `SIGNOFF FAIL
+copper_dme (not signed off): 29 passed; failed: mutants`, and run rel-e2 (ECO revision, at `4e55397`) ends
+`SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen`. Every other check passed in
+both, the record check included.
+
 ## RTL freeze
 
 The RTL is frozen at commit `570b775`, which every run above used. The ECO revision changes no RTL.
