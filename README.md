@@ -20,9 +20,10 @@ The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (
 
 Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `dc65f39`
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated); the later commits change the
-documents, the sign-off records, the pending list and the project's own checks, and no layout input. Figures
-below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command passed at
-`204928f` in 16 minutes in a fresh clone.
+documents, the sign-off records, the pending list, the project's own checks and the simulation wrapper, and no
+layout input. Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The
+continuous-integration command passed in a fresh clone at `b40f6c5` in 17 minutes; the commit after it changes
+only this paragraph.
 
 ## Targets and results: base revision, 128 MHz
 
