@@ -57,10 +57,12 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# Liberty's fanout limit of 8 holds on the tree as well, so leaf clusters take 8 sinks at most. Buffers 250 um
-# apart reach the far corners of the die from the south-edge clock pins in about 20 levels.
-set_cts_config -sink_clustering_size 8 -distance_between_buffers 250
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 250
+# Liberty's fanout limit of 8 holds on the tree as well, so leaf clusters take 8 sinks at most. Buffers 550 um
+# apart reach the far corners of the die from the south-edge clock pins in 13 to 16 levels. At 250 um the tree
+# took 23 to 27 levels, and each level added its delay and its share of the 5% derates to the insertion and
+# the skew; at 700 um the long wires between buffers made it slower again.
+set_cts_config -sink_clustering_size 8 -distance_between_buffers 550
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 550
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -103,8 +105,8 @@ puts [format "tree balance: %d buffers, cfg_clk %.3f ns early" [llength $balance
 # clock towards the macro pin, so the tap net itself gains one light load. The tap is a net of the same polarity
 # below the macro's own clock source (the port, or the unit's clock gate).
 # A tap can lie over 1,500 um from its macro. One buffer driving that wire alone passed the macro pin's slew
-# limit at the slow corner, so the wire is cut into pieces of at most 250 um, the spacing of the tree's own
-# buffers, with a repeater at each cut on the straight line from tap to pin, moved out of any macro's halo.
+# limit at the slow corner, so the wire is cut into pieces of at most 250 um, with a repeater at each cut on
+# the straight line from tap to pin, moved out of any macro's halo.
 set macro_lead 0.8
 set tap_cell sg13g2_buf_8
 set tap_segment 250.0           ;# um
