@@ -61,3 +61,20 @@ Limits of this check: it follows each difference only to the first register or r
 and does not simulate the mutated design. It covers the twelve bench runs, not every input. It ran in the
 team's simulator, not in the one that sign-off uses for the bench. The mutant score stays open in
 ``signoff/pending`` as a tool item.
+
+Retry of the tool item (run ``mut-7``)
+--------------------------------------
+
+The mutant check was run again on its own, at ``aad7efa``, with the sign-off command as installed (1.6d):
+``signoff run signoff/copper_dme.toml --only mutants -j 8`` with its own output folder. It drew the same 30 and
+20 mutants and gave the same verdict in 451 s::
+
+  OPEN  mutants      1 of 2 items passed, 451 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+          note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins,
+                unused reads or order of words, or scan mode
+
+The survivors are again 4, 5, 12, 15 and 27. Each one's proof command still runs under a limit of 20 CPU
+seconds (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``), and each log is empty, so every one of the
+five proofs was stopped by that limit and none was decided. Sign-off's description of the check speaks of
+about a minute. The item stays open as a tool item.

@@ -39,6 +39,7 @@ eco-5   dc65f39      ECO sign-off        --             +0.247 (0)       +0.058 
 base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 rel-e2  4e55397 [6]  ECO release         --             +0.247 (0)       +0.058  --          0 [3]  as base-5
+mut-7   aad7efa      mutants only        --             --               --      --          --     25 of 30 caught
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -103,6 +104,9 @@ rel-e2  4e55397 [6]  ECO release         --             +0.247 (0)       +0.058 
   SIGNOFF OPEN on the mutant score alone. rel-b2: the base with ``--release``; SIGNOFF FAIL on the mutant score. rel-e2: the ECO
   revision with ``--release``; SIGNOFF FAIL on the mutant score and the frozen check.
   Record in *Release 1.0 sign-off runs*.
+- mut-7: ``signoff run signoff/copper_dme.toml --only mutants`` again, as the tool item asks, with sign-off
+  1.6d as installed: the same draw, the same five survivors, each proof stopped at 20 CPU seconds. Record in
+  *Surviving mutants: monitor over the bench runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
