@@ -40,6 +40,11 @@ base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058 
 rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
 rel-e2  4e55397 [6]  ECO release         --             +0.247 (0)       +0.058  --          0 [3]  as base-5
 mut-7   aad7efa      mutants only        --             --               --      --          --     25 of 30 caught
+tree-1  aad7efa [7]  routed, extracted   +0.395         +0.248 (0)       +0.058  --          0      400 um, 1.79-2.21 ns
+tree-2  aad7efa [7]  tree stage          --             --               --      --          --     skew limit, stopped
+tree-3  aad7efa [7]  routed, extracted   +0.631         +0.485 (0)       +0.063  --          0      550 um, 1.54-1.90 ns
+tree-4  aad7efa [7]  routed, extracted   -0.167         -0.313 (-0.313)  +0.049  --          0      700 um, 1.84-2.29 ns
+base-7  d81d10d      whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  1.90 mm2, 61%
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -107,6 +112,11 @@ mut-7   aad7efa      mutants only        --             --               --     
 - mut-7: ``signoff run signoff/copper_dme.toml --only mutants`` again, as the tool item asks, with sign-off
   1.6d as installed: the same draw, the same five survivors, each proof stopped at 20 CPU seconds. Record in
   *Surviving mutants: monitor over the bench runs*.
+- tree-1 to tree-4: the tree stage with buffers 400, 250 (with a skew limit of 0.12 ns), 550 and 700 um apart,
+  then routing, extraction, final timing and the clock check, from base-5's placement in a scratch worktree;
+  the last column gives the ``clk`` registers' insertion at the slow corner on max RC. base-7: ``signoff run
+  signoff/copper_dme.toml --record`` on the base rebuilt with 550 um; SIGNOFF OPEN on the mutant score alone.
+  Record in *Sign-off of the base with a shallower clock tree, run 7*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
@@ -114,3 +124,4 @@ mut-7   aad7efa      mutants only        --             --               --     
 [4] With the flow changes of ``feb8965`` in the worktree.
 [5] Antenna rules only.
 [6] Layout built at ``dc65f39``; the later commits change no layout input.
+[7] With the tree stage's setting changed in a scratch worktree.

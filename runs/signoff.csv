@@ -1,19 +1,19 @@
 name,figure,value
 copper_dme,bench_row_cycles,199872
 copper_dme,bench_tile_cycles,6246
-copper_dme,cell_area_um2,1.90925e+06
+copper_dme,cell_area_um2,1.89999e+06
 copper_dme,core_area_um2,4.70239e+06
 copper_dme,die_area_um2,4.79662e+06
 copper_dme,excepted_endpoints,14
 copper_dme,exceptions,8
-copper_dme,hold_slack_ns,0.05828
+copper_dme,hold_slack_ns,0.0633
 copper_dme,max_delays_ns,23.4375
 copper_dme,period_ns,7.8125
-copper_dme,power_mw,105.074
-copper_dme,setup_slack_ns,0.393104
+copper_dme,power_mw,102.62
+copper_dme,setup_slack_ns,0.631389
 copper_dme,synth_cells,70499
 copper_dme,timed_endpoints,83299
-copper_dme,wire_length_um,5.77744e+06
+copper_dme,wire_length_um,5.76852e+06
 copper_dme_eco,bench_row_cycles,199872
 copper_dme_eco,bench_tile_cycles,6246
 copper_dme_eco,cell_area_um2,1.90925e+06
