@@ -128,7 +128,10 @@ First round
        buffers, SRAM clock taps 0.73 to 0.90 ns ahead. Sign-off's hold checks
        pass on the released base (run ``base-5``: +0.058 ns fast), with the
        tap wires repeated every 250 µm, after one unrepeated tap wire broke an
-       SRAM clock pin's slew limit in run ``base-4``.
+       SRAM clock pin's slew limit in run ``base-4``. With the shallower tree
+       of run ``base-7`` the taps lie 0.61 to 1.07 ns ahead (four of twelve
+       about 0.2 ns off the aim) and sign-off's hold checks pass with 481
+       hold buffers at the tree stage (+0.063 ns fast).
    * - R11
      - Fixed band heights of 180, 350 and 420 µm put band C at 60 to 70%
        local density while band A sits near 25%.
@@ -144,7 +147,9 @@ The first round also checked and found sound the pins per edge, the wiring
 through the central gaps (300 to 490 crossing nets against about 1,500
 vertical tracks), the FFT feedback loop, the two-cycle mesh loop, the
 ``cfg_clk`` crossing paths, the static IR drop and the insertion cap
-(estimated at 2.4 to 2.9 ns, so the 2.7 ns target is tight).
+(estimated at 2.4 to 2.9 ns, so the 2.7 ns target is tight). The tree built
+with buffers 250 µm apart reached 2.815 ns (run ``base-5``); with buffers
+550 µm apart it reaches 1.896 ns (run ``base-7``).
 
 Second round
 ============

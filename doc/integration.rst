@@ -88,11 +88,11 @@ Inside the block each clock has its own tree from the south-edge centre, with
 an insertion delay of at most 3.0 ns at the slow corner to match the
 neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
 sizing in the ECO rounds. On the slow corner's max-RC extraction the base
-reaches the ``clk`` registers in 2.282 to 2.815 ns, 0.115 ns over that build
-target and within the cap, and in at most 1.198 ns at the fast corner (clock
-check of the base built at ``dc65f39``). The ``clk`` and ``cfg_clk`` trees are
-balanced to each other, their mean register latencies 0.015 ns apart at the
-slow corner. The SRAM clock pins take an early tap of the ``clk`` tree, about
+reaches the ``clk`` registers in 1.543 to 1.896 ns, 0.804 ns under that build
+target, and in at most 0.881 ns at the fast corner (clock check of the base
+built at ``d81d10d``). The ``clk`` and ``cfg_clk`` trees are balanced to each
+other, their mean register latencies 0.061 ns apart at the slow corner (the
+step of one balance buffer at the ``cfg_clk`` root). The SRAM clock pins take an early tap of the ``clk`` tree, about
 0.8 ns ahead of the registers, which the top does not see.
 
 The top has no asynchronous clock to cross into the block. There is no clock
@@ -300,7 +300,11 @@ The Liberty views carry the functional mode only (``scan_en`` and
 ``test_mode`` at 0), so scan shift at the top is timed from the netlist and
 SPEF with ``copper_dme_shift.sdc``. The timing models are written from
 constraints without the input driving cells, which would otherwise count into
-every input arc. The clock ports may be up to 50 ps apart at the block's pins
+every input arc. Because each corner's view is written in a session with only
+that corner loaded, the fast view keeps the fast clock-to-output: in the base
+built at ``d81d10d`` the first entry of ``axil_arready``'s rising arc reads
+2.268 ns in the slow view, 1.433 ns in the typical and 0.975 ns in the fast
+one. The clock ports may be up to 50 ps apart at the block's pins
 (see Clocks), and the block takes 2% of the supply as static IR drop from the
 feed points listed under Power.
 

@@ -1107,11 +1107,15 @@ Clocking
 
 - One tree for each clock starts at its south-edge pin and climbs the
   aligned gap. Leaf clusters take at most 8 sinks, because the Liberty fanout
-  limit of 8 holds on the tree as well, and buffers are about 250 µm apart,
-  so the far corners of the die are about 20 levels from the pins.
+  limit of 8 holds on the tree as well, and buffers are about 550 µm apart,
+  so the far corners of the die are 13 to 16 levels from the pins. With
+  buffers 250 µm apart the tree took 23 to 27 levels and reached the
+  ``clk`` registers in up to 2.815 ns; each level adds its delay, and its
+  share of the 5% derates to the skew.
 - Insertion delay is at most 3.0 ns at the slow corner on both clocks, to
   match the neighbours' trees. We build to 2.7 ns and keep 0.3 ns for ECO
-  clock-buffer sizing. The estimate of 2.4 to 2.9 ns makes the target tight.
+  clock-buffer sizing. The first estimate of 2.4 to 2.9 ns made the target
+  tight; the tree with fewer levels leaves 0.8 ns under it.
 - The ``cfg_clk`` tree has few sinks and comes out far shorter than the
   ``clk`` tree. Buffers (``sg13g2_buf_4``) at the ``cfg_clk`` root bring its
   mean register latency to that of ``clk`` at the slow corner, because paths
@@ -1125,7 +1129,7 @@ Clocking
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
-The routed base (commit ``dc65f39``, run ``base-5``), on the slow corner's max-RC extraction
+The routed base (commit ``d81d10d``, run ``base-7``), on the slow corner's max-RC extraction
 with sign-off's rules, gives these latencies in functional mode (early and late
 latencies with the 5% derates, from the clock check):
 
@@ -1137,18 +1141,21 @@ latencies with the 5% derates, from the clock check):
      - latency
      - against the target
    * - ``clk`` registers (18,499)
-     - 2.282 to 2.815 ns
-     - 0.115 ns over the 2.7 ns build target, 0.185 ns under the cap
+     - 1.543 to 1.896 ns
+     - 0.804 ns under the 2.7 ns build target, 1.104 ns under the cap
    * - ``cfg_clk`` registers (262)
-     - 2.351 to 2.620 ns
-     - mean 0.015 ns under the ``clk`` mean, after the balance buffers
+     - 1.542 to 1.717 ns
+     - mean 0.061 ns under the ``clk`` mean, after the balance buffers
 
-The SRAM clock taps land 0.74 to 0.90 ns ahead of the mean register latency
-at the tree stage. Against the first base these latencies are about 0.3 ns
-longer, because they are now read on max RC and the platform's Liberty, as
-sign-off reads them. The build target is missed by 0.115 ns, so 0.185 ns rather
-than 0.3 ns is left for clock-buffer sizing in the ECO rounds. Sign-off's clock
-check passes on this tree.
+The SRAM clock taps land 0.61 to 1.07 ns ahead of the mean register latency
+at the tree stage; eight of the twelve are within 0.07 ns of the 0.8 ns aim,
+and the two ``st`` and two ``ww`` macros about 0.2 ns off it, since the
+shorter tree offers fewer tap points. Hold repair covers the short leads,
+and sign-off's setup and hold checks pass at every SRAM pin (run
+``base-7``). The latencies are read on max RC
+and the platform's Liberty, as sign-off reads them. The build target is met
+with 0.804 ns to spare, so the full 0.3 ns is left for clock-buffer sizing in
+the ECO rounds. Sign-off's clock check passes on this tree.
 
 Power grid and IR drop
 ======================
@@ -1254,9 +1261,10 @@ The port budgets count from the mean clock arrival at the registers:
 Where the base stands
 ---------------------
 
-The released base was rebuilt at commit ``dc65f39``, with synthesis at
-7.52 ns, repair at 7.8125 ns and the SRAM clock taps repeated. Its figures
-(run ``base-5``, and the first ECO round's start on sign-off's extraction):
+The released base was rebuilt at commit ``d81d10d``, with synthesis at
+7.52 ns, repair at 7.8125 ns, the SRAM clock taps repeated and the clock
+tree's buffers 550 µm apart. Its figures (run ``base-7``, and the first ECO
+round's start on sign-off's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -1266,8 +1274,8 @@ The released base was rebuilt at commit ``dc65f39``, with synthesis at
      - at 7.8125 ns
      - at 7.52 ns
    * - setup WNS, slow corner
-     - +0.393 ns
-     - +0.248 ns
+     - +0.631 ns
+     - +0.485 ns
    * - setup TNS
      - 0
      - 0
@@ -1275,13 +1283,13 @@ The released base was rebuilt at commit ``dc65f39``, with synthesis at
      - 0 and 0
      - 0 and 0
    * - hold WNS, fast corner
-     - +0.058 ns
-     - +0.058 ns
+     - +0.063 ns
+     - +0.063 ns
    * - placed cells
-     - 85,584
+     - 85,097
      -
    * - standard-cell area
-     - 1.909 mm² (61% with the macros)
+     - 1.900 mm² (61% with the macros)
      -
 
 No endpoint fails at 7.52 ns on the routed base, so the ECO rounds have
@@ -1293,9 +1301,10 @@ ECO plan
 
 The base revision freezes RTL, floorplan, macros, pins and clock-tree
 topology. Each ECO round is a script on the routed base database. It
-resizes, buffers or moves at most 3% of the base's instances (2,585 of the
-86,190 routed instances, fill left out), counted against its own start, and
-may resize clock buffers within the 3.0 ns cap. Its start is extracted at both
+resizes, buffers or moves at most 3% of the base's instances (2,553 of the
+85,109 routed instances of the base built at ``d81d10d``, fill left out),
+counted against its own start, and may resize clock buffers within the
+3.0 ns cap. Its start is extracted at both
 corners as a step of its own, it is timed in both modes, and its netlist is
 proved equivalent to the synthesized one. The revision signs off at 7.52 ns
 (``cfg_clk`` at 15.04 ns) with every other limit unchanged. There are at most
@@ -1343,8 +1352,8 @@ Sizes and margins
      - 0.3 ns
      - 3.0 − 2.7 ns
    * - instances an ECO round may touch
-     - 2,585
-     - 3% of 86,190 routed instances, fill left out
+     - 2,553
+     - 3% of 85,109 routed instances, fill left out
    * - IR drop of this level
      - 24 mV
      - 2% of 1.2 V, of the 3% limit

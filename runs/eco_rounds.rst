@@ -71,6 +71,13 @@ at 7.52 ns, with no failing endpoint in either mode; the budget is 2,567 instanc
 left out), 0 are touched, the three netlists are proved equal, and the ``clk`` registers' insertion is 2.815 ns
 on max RC.
 
+On the base rebuilt with the 550 um clock tree (``base-7``, commit ``d81d10d``, run ``eco-r4``, ``make eco
+eco-handoff eco-budget eco-equiv eco-check-clocks eco-scan-sim``) the three rounds are empty again. Their start
+reads setup +0.485 ns (slow) and +2.295 ns (fast), hold +0.128 ns (slow) and +0.063 ns (fast) at 7.52 ns, with
+no failing endpoint in either mode; the budget is 2,553 instances a round (3% of 85,109, fill left out), 0 are
+touched, the three netlists are proved equal to the synthesized one, and the ``clk`` registers' insertion is
+1.896 ns on max RC after each round, against the 3.0 ns cap.
+
 Consequence for sign-off
 ------------------------
 
