@@ -46,6 +46,7 @@ tree-3  aad7efa [7]  routed, extracted   +0.631         +0.485 (0)       +0.063 
 tree-4  aad7efa [7]  routed, extracted   -0.167         -0.313 (-0.313)  +0.049  --          0      700 um, 1.84-2.29 ns
 base-7  d81d10d      whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  1.90 mm2, 61%
 eco-r4  d81d10d      ECO rounds 1 to 3   --             +0.485 (0)       +0.063  --          0      unchanged
+ant-2   d81d10d      antenna, strict     --             --               --      --          0 [5]  as base-7
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -120,6 +121,8 @@ eco-r4  d81d10d      ECO rounds 1 to 3   --             +0.485 (0)       +0.063 
   Record in *Sign-off of the base with a shallower clock tree, run 7*.
 - eco-r4: ``make eco eco-handoff eco-budget eco-equiv eco-check-clocks eco-scan-sim`` on base-7, beside its
   sign-off; three empty rounds. Record in *ECO rounds to 7.52 ns on the rebuilt base*.
+- ant-2: the stricter antenna deck on base-7's GDS, and once on a one-gate layout with an unprotected wire (7
+  items). Record in *Sign-off of the base with a shallower clock tree, run 7*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

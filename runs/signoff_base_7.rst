@@ -100,4 +100,14 @@ than a proof; the synthesized netlist is also proved equal to the RTL by the pro
 (``make equiv``), and the placed netlist to the synthesized one. The mutant score stays open as a tool item
 (record *Surviving mutants: monitor over the bench runs*).
 
+Antennas with the stricter deck
+-------------------------------
+
+The stricter copy of the kit's antenna deck (a diode counts only on the layers at which it is already joined;
+record *Sign-off of the base with repeated SRAM clock taps, run 5*) was run with KLayout on this layout's GDS
+(run ``ant-2``, 63 minutes on one core) and reported no violation. It was also run once on a bad input, a
+one-transistor layout whose 0.5 um2 gate is joined through a contact to a Metal1 wire of 120 um2 with no diode:
+it reported 7 items, ``Ant.b`` at Metal1 and at each cumulative layer above it, so the copy does find an
+unprotected gate.
+
 Not checked: the kit's extra DRC rules, metal density, and the inside of the SRAM macros.
