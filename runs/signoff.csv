@@ -16,16 +16,16 @@ copper_dme,timed_endpoints,83299
 copper_dme,wire_length_um,5.76852e+06
 copper_dme_eco,bench_row_cycles,199872
 copper_dme_eco,bench_tile_cycles,6246
-copper_dme_eco,cell_area_um2,1.90925e+06
+copper_dme_eco,cell_area_um2,1.89999e+06
 copper_dme_eco,core_area_um2,4.70239e+06
 copper_dme_eco,die_area_um2,4.79662e+06
 copper_dme_eco,excepted_endpoints,14
 copper_dme_eco,exceptions,8
-copper_dme_eco,hold_slack_ns,0.05828
+copper_dme_eco,hold_slack_ns,0.0633
 copper_dme_eco,max_delays_ns,22.56
 copper_dme_eco,period_ns,7.52
-copper_dme_eco,power_mw,109.16
-copper_dme_eco,setup_slack_ns,0.246854
+copper_dme_eco,power_mw,106.611
+copper_dme_eco,setup_slack_ns,0.485138
 copper_dme_eco,synth_cells,70499
 copper_dme_eco,timed_endpoints,83299
-copper_dme_eco,wire_length_um,5.77744e+06
+copper_dme_eco,wire_length_um,5.76852e+06
