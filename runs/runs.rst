@@ -47,6 +47,8 @@ tree-4  aad7efa [7]  routed, extracted   -0.167         -0.313 (-0.313)  +0.049 
 base-7  d81d10d      whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  1.90 mm2, 61%
 eco-r4  d81d10d      ECO rounds 1 to 3   --             +0.485 (0)       +0.063  --          0      unchanged
 ant-2   d81d10d      antenna, strict     --             --               --      --          0 [5]  as base-7
+eco-7   d81d10d      ECO sign-off        --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063  --          --     as base-7
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -123,6 +125,10 @@ ant-2   d81d10d      antenna, strict     --             --               --     
   sign-off; three empty rounds. Record in *ECO rounds to 7.52 ns on the rebuilt base*.
 - ant-2: the stricter antenna deck on base-7's GDS, and once on a one-gate layout with an unprotected wire (7
   items). Record in *Sign-off of the base with a shallower clock tree, run 7*.
+- eco-7: ``signoff run signoff/copper_dme_eco.toml --record`` on eco-r4's layout; SIGNOFF OPEN on mutants and the
+  frozen check. corr-2: ``scripts/timing_correlation.tcl`` and ``.py`` on that layout against eco-7: largest
+  difference 0.0041 ns on the 20 worst endpoints of every scene; output ports timed apart, 0.06 to 0.14 ns
+  pessimistic. Records in *Release 1.0 sign-off runs* and *Timing correlation with sign-off at 7.52 ns*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

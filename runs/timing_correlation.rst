@@ -204,13 +204,47 @@ at 12 ns, only ``shift_slow`` failed (-3.098 ns), and setup repair ended at +0.0
   slow       func  setup wns   2.141 tns     0.000  hold wns   0.307 tns     0.000
   shift_slow shift setup wns   0.037 tns     0.000  hold wns   0.307 tns     0.000
 
+On the base with the 550 um clock tree (run ``corr-2``)
+-------------------------------------------------------
+
+The comparison was run again on the ECO revision's layout of ``d81d10d`` (equal to base-7's) against sign-off's
+run ``eco-7`` at 7.52 ns, with the commands above (``SIGNOFF_RUN`` pointing at a copy of that run's folder).
+``scripts/timing_correlation.py`` passed: largest difference 0.0041 ns over the 20 worst endpoints of each of
+the eight scenes, and no output port among them.
+
+=====================  ============  ============  =====================
+scene and check        flow worst    sign-off      largest difference
+=====================  ============  ============  =====================
+func, slow, setup      +0.4852       +0.4851       0.0009
+func, slow, hold       +0.1283       +0.1279       0.0006
+func, fast, setup      +2.2946       +2.2945       0.0041
+func, fast, hold       +0.0631       +0.0633       0.0003
+shift, slow, setup     +13.2983      +13.3007      0.0025
+shift, slow, hold      +0.1283       +0.1279       0.0006
+shift, fast, setup     +17.1818      +17.1817      0.0001
+shift, fast, hold      +0.0631       +0.0633       0.0003
+=====================  ============  ============  =====================
+
+The output ports were timed separately in the flow, on the same layout and parasitics, and looked up in
+sign-off's ``sta.tsv`` (func mode, slack in ns, flow against sign-off)::
+
+  port           slow setup        slow hold         fast setup        fast hold
+  rw_ready       1.9568 / 2.0837   1.0106 / 1.1353   2.9474 / 3.0049   0.3277 / 0.3851
+  wr_data[20]    2.6181 / 2.7549   0.5180 / 0.6537   3.1558 / 3.2141   0.1774 / 0.2439
+  mn_data[18]    3.3508 / 3.4874   0.5172 / 0.6532   3.9295 / 3.9922   0.1505 / 0.2130
+
+The flow still reads the output ports worse, now by 0.125 to 0.137 ns at the slow corner and 0.057 to 0.066 ns
+at the fast one (0.177 and 0.076 ns on the earlier tree). At the slow corner it is about 7% of the mean
+register latency on both trees (0.177 of 2.50 ns, 0.13 of 1.69 ns), as the cause above would give.
+
 Open items
 ----------
 
 - **Output ports.** The layout tool times an output delay with ``-reference_pin`` against the reference
   register's capture-side arrival (late for hold, early for setup, less pessimism removal); sign-off takes
   the arrival of the data side (early for hold, late for setup). The flow therefore reads every output end
-  worse, by 0.177 ns at the slow corner and 0.076 ns at the fast one, hold and setup alike. It cannot be taken
+  worse, by 0.177 ns at the slow corner and 0.076 ns at the fast one, hold and setup alike (0.125 to 0.137 ns
+  and 0.057 to 0.066 ns on base-7's layout, run ``corr-2``). It cannot be taken
   out in the flow without changing the constraints, and it errs on the safe side: hold repair with its 0.1 ns
   margin will pad ``mn_data`` by about 0.03 ns more than sign-off needs.
 - **The flow's extraction.** The layout tool's own extractor, given sign-off's recipe (the kit's
