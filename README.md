@@ -8,20 +8,19 @@ over three tile rows, and resamples a second pass of the reference windows throu
 reference and the mesh nodes go east to the defect comparator. It is one flat block, `copper_dme`, in IHP
 SG13G2, with twelve SRAM macros. The base revision is built for 128 MHz (7.8125 ns); the 133 MHz revision
 (7.52 ns) is made by timing ECO rounds on the routed base. Neither revision is signed off. The base's sign-off
-verdict is SIGNOFF OPEN on the mutant score alone (run base-6), and the ECO revision's is SIGNOFF OPEN on the
+verdict is SIGNOFF OPEN on the mutant score alone (run base-7), and the ECO revision's is SIGNOFF OPEN on the
 mutant score and on the frozen check, which sign-off cannot judge because the rounds had nothing to change
-(run eco-5).
+(run eco-7).
 
 ![Routed base at release 1.0: macros in light grey; cells coloured by the unit whose registers they are wired to (orange loader, blue transform engine, purple peak fitter, green mesh fitter, red warp, yellow register file and bridge, cyan clock tree)](runs/copper_dme_routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (run base-5).
+The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (run base-7, built at `d81d10d`).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `dc65f39`
-(synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated); the later commits change the
-documents, the sign-off records, the pending list, the project's own checks and the simulation wrapper, and no
-layout input. Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The
+Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `d81d10d`
+(synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
+the later commits change the documents, the sign-off records and the pending list, and no layout input. Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The
 continuous-integration command passed in a fresh clone at `b40f6c5` in 17 minutes; the commit after it changes
 only this paragraph.
 
@@ -32,46 +31,51 @@ extracted from the layout.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock | 7.8125 ns (128 MHz) | setup slack +0.393 ns, hold +0.058 ns, both modes, every corner | base-5, dc65f39 | met |
-| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.247 ns slow, hold +0.058 ns fast, 0 failing endpoints | eco-5 (sign-off of the ECO revision, whose layout is this one), 5978578 | met |
-| electrical | Liberty's slew, capacitance and fanout limits | every pin within them; worst macro input slew 0.293 ns against 0.595 ns (slow) | base-6, 3fb9749 | met |
-| tile interval | at most 6,400 cycles | 6,246 | base-5 (bench `workload`), dc65f39 | met |
-| row interval | at most 207,500 cycles | 199,872 | base-5 (bench `workload`), dc65f39 | met |
-| insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 2.282 to 2.815 ns, slow corner, max RC | own clock check, dc65f39 | cap met; 0.115 ns over the build target |
-| SRAM clock tap | about 0.8 ns ahead | 0.74 to 0.90 ns ahead at the slow corner, tree stage | flow/cts.tcl report, dc65f39 | met |
-| static IR drop | 2% per rail, this level's share of 3% | 0.145% | base-5, dc65f39 | met |
-| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-5 goal, `make check-floorplan`, dc65f39 | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-5 routing, `make check-floorplan`, dc65f39 | met |
-| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,584 placed | base-5, dc65f39 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
+| main clock | 7.8125 ns (128 MHz) | setup slack +0.631 ns, hold +0.063 ns, both modes, every corner | base-7, d81d10d | met |
+| same layout at 7.52 ns | 7.52 ns, cfg_clk 15.04 ns | setup +0.485 ns slow, hold +0.063 ns fast, 0 failing endpoints | eco-7 (sign-off of the ECO revision, whose layout is this one), d81d10d | met |
+| electrical | Liberty's slew, capacitance and fanout limits | every pin within them; worst macro input slew 0.272 ns against 0.595 ns (slow) | base-7, d81d10d | met |
+| tile interval | at most 6,400 cycles | 6,246 | base-7 (bench `workload`), d81d10d | met |
+| row interval | at most 207,500 cycles | 199,872 | base-7 (bench `workload`), d81d10d | met |
+| insertion delay | at most 3.0 ns (build target 2.7 ns) | clk registers 1.543 to 1.896 ns, slow corner, max RC | own clock check, d81d10d | met, 0.804 ns under the build target |
+| SRAM clock tap | about 0.8 ns ahead | 0.61 to 1.07 ns ahead at the slow corner, tree stage; 8 of 12 within 0.07 ns of the aim, 4 about 0.2 ns off | flow/cts.tcl report, d81d10d | met loosely; SRAM hold and setup pass at sign-off |
+| static IR drop | 2% per rail, this level's share of 3% | 0.099% | base-7, d81d10d | met |
+| outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-7 goal, `make check-floorplan`, d81d10d | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-7 routing, `make check-floorplan`, d81d10d | met |
+| cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,097 placed | base-7, d81d10d | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
 | equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 204928f | met |
-| power | none set | 105.1 mW on the workload | base-5, dc65f39 | recorded |
-| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-5, dc65f39 | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-6, 3fb9749 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
-| flow against sign-off | within about 50 ps on the 20 worst paths | internal endpoints within 4 ps; output ports 0.08 to 0.18 ns pessimistic | corr-1, bf1613d | met inside, open at the ports |
+| power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
+| flow against sign-off | within about 50 ps on the 20 worst paths | within 4.1 ps on the 20 worst endpoints of all eight scenes; output ports, timed apart, 0.06 to 0.14 ns pessimistic | corr-2, d81d10d | met on the worst paths; pessimistic at the ports |
 
-Run base-5 passed every check but two: the mutant score, which is open, and an item of the electrical check
-that only said that the pending row for the old slew miss had nothing left to excuse. The row was removed and
-the base was signed off again at `3fb9749` (run base-6): `SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record`. DRC ran the kit's main, back-end and well decks; the
-kit's extra rules are left out, as sign-off's release leaves them out over 10,000 cells. A stricter copy of
-the kit's antenna deck found no violation on the base's GDS (run ant-1).
+The base was rebuilt at `d81d10d` with the clock tree's buffers 550 um apart in place of 250 um, which took the
+tree from 23 to 27 levels to 13 to 16 and the `clk` registers' insertion from 2.815 ns to 1.896 ns at most
+(record *Sign-off of the base with a shallower clock tree, run 7*). Its whole sign-off (run base-7) reads
+`SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+faults, record`. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
+sign-off's release leaves them out over 10,000 cells, and density was not checked. Sign-off's RTL check passed
+with a note that 558 of its 59,393 compare points rest on 20,000 random cycles rather than a proof; the
+project's own equivalence step proves the synthesized netlist equal to the RTL. A stricter copy of the kit's
+antenna deck found no violation on the base's GDS (run ant-2), and flags an unprotected gate on a one-gate
+bad layout.
 
 ## Targets and results: ECO revision, 133 MHz
 
-Sign-off of the revision (run eco-5 at `5978578`, `signoff run signoff/copper_dme_eco.toml --record`, on the
-layout of `make eco` at `dc65f39`) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
+Sign-off of the revision (run eco-7 at `d81d10d`, `signoff run signoff/copper_dme_eco.toml --record`, on the
+layout of `make eco` at `d81d10d`) uses the same locked limits, a period goal of 7.52 ns and a frozen table whose start is
 the base.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.247 ns (slow), +2.234 ns (fast), hold +0.058 ns, both modes, every corner, 0 failing endpoints | eco-5, 5978578 | met |
-| ECO rounds | at most 3, each at most 3% of the base's instances (2,567) | 3 rounds, each empty: 0 added, resized or moved | `make eco` (eco-r3), dc65f39 | met; nothing was left to repair |
-| frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-5 frozen check, round budgets | open: sign-off judges a frozen table only against a changed layout |
-| equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | eco-r3, dc65f39 | met |
-| insertion delay | at most 3.0 ns on max RC after each round | 2.815 ns | round reports, dc65f39 | met |
-| electrical | Liberty's limits | every pin within them | eco-5, 5978578 | met |
-| static IR drop | 2% per rail | 0.150% | eco-5, 5978578 | met |
-| power | none set | 109.2 mW on the workload at 7.52 ns | eco-5, 5978578 | recorded |
-| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-5, 5978578 | open, as for the base |
+| main clock | 7.52 ns (133 MHz), cfg_clk 15.04 ns | setup slack +0.485 ns (slow), +2.294 ns (fast), hold +0.063 ns, both modes, every corner, 0 failing endpoints | eco-7, d81d10d | met |
+| ECO rounds | at most 3, each at most 3% of the base's instances (2,553) | 3 rounds, each empty: 0 added, resized or moved | `make eco` (eco-r4), d81d10d | met; nothing was left to repair |
+| frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-7 frozen check, round budgets | open: sign-off judges a frozen table only against a changed layout |
+| equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | eco-r4, d81d10d | met |
+| insertion delay | at most 3.0 ns on max RC after each round | 1.896 ns | round reports, d81d10d | met |
+| electrical | Liberty's limits | every pin within them | eco-7, d81d10d | met |
+| static IR drop | 2% per rail | 0.103% | eco-7, d81d10d | met |
+| power | none set | 106.6 mW on the workload at 7.52 ns | eco-7, d81d10d | recorded |
+| mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-7, d81d10d | open, as for the base |
 
 The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF OPEN copper_dme_eco (not signed off): 28
 passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns,
@@ -91,18 +95,22 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
-  tool item. Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
+  tool item. Run again alone with sign-off 1.6d (run mut-7), it gave the same draw and the same five
+  undecided proofs. Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
   five differences stored or read (record *Surviving mutants: monitor over the bench runs*). That check covers
   the bench's inputs only, and is not a proof.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
   judge, and the 133 MHz revision is not signed off.
 - Synthesis stays at 7.52 ns, because every netlist synthesized for 7.8125 ns left multiplier cones undecided
   in the equivalence proof (record *Base built to its own period*).
-- The flow's timer reads output ports 0.08 to 0.18 ns worse than sign-off. It is pessimistic only.
-- The clock insertion misses its 2.7 ns build target by 0.115 ns (the 3.0 ns cap is met), which leaves
-  0.185 ns rather than 0.3 ns for clock-buffer sizing in ECO rounds.
+- The flow's timer reads output ports 0.06 to 0.14 ns worse than sign-off (run corr-2). It is pessimistic only.
+- Four of the twelve SRAM clock taps land about 0.2 ns off their 0.8 ns aim (0.61 to 1.07 ns ahead), since the
+  shallower tree offers fewer tap points; hold repair covers the short leads and sign-off's checks pass.
+- Sign-off's RTL check rests 558 of 59,393 compare points on random cycles (its own note); the project's
+  equivalence step is a full proof of the synthesized netlist against the RTL.
 - Not run: the kit's extra DRC rules, metal density, and the inside of the SRAM macros, which DRC and LVS take as
-  the kit's black boxes. The stricter antenna deck was not tried on a layout with a known violation.
+  the kit's black boxes. The stricter antenna deck was tried on a one-gate bad layout only, not on a full
+  layout with a known violation.
 
 ## Building
 
