@@ -49,6 +49,9 @@ eco-r4  d81d10d      ECO rounds 1 to 3   --             +0.485 (0)       +0.063 
 ant-2   d81d10d      antenna, strict     --             --               --      --          0 [5]  as base-7
 eco-7   d81d10d      ECO sign-off        --             +0.485 (0)       +0.063  --          0 [3]  as base-7
 corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063  --          --     as base-7
+rel-b3  f14014a [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+rel-e3  f14014a [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+ci-7    59af01f      CI command          --             --               --      --          --     passed, 1,111 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -129,6 +132,9 @@ corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063 
   frozen check. corr-2: ``scripts/timing_correlation.tcl`` and ``.py`` on that layout against eco-7: largest
   difference 0.0041 ns on the 20 worst endpoints of every scene; output ports timed apart, 0.06 to 0.14 ns
   pessimistic. Records in *Release 1.0 sign-off runs* and *Timing correlation with sign-off at 7.52 ns*.
+- rel-b3: the base with ``--release``; SIGNOFF FAIL on the mutant score. rel-e3: the ECO revision with
+  ``--release``; SIGNOFF FAIL on the mutant score and the frozen check. ci-7: ``bash .ci/run`` with an empty
+  ``HOME`` in a fresh clone, beside rel-b3. Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
@@ -137,3 +143,4 @@ corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063 
 [5] Antenna rules only.
 [6] Layout built at ``dc65f39``; the later commits change no layout input.
 [7] With the tree stage's setting changed in a scratch worktree.
+[8] Layout built at ``d81d10d``; the later commits change no layout input.

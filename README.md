@@ -20,9 +20,10 @@ The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (
 
 Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `d81d10d`
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
-the later commits change the documents, the sign-off records and the pending list, and no layout input. Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The
-continuous-integration command passed in a fresh clone at `b40f6c5` in 17 minutes; the commit after it changes
-only this paragraph.
+the later commits change the documents, the sign-off records and the pending list, and no layout input.
+Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
+passed in a fresh clone at `59af01f` in 19 minutes (run ci-7); the commits after it change only documents and
+run records.
 
 ## Targets and results: base revision, 128 MHz
 
@@ -42,7 +43,7 @@ extracted from the layout.
 | outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-7 goal, `make check-floorplan`, d81d10d | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-7 routing, `make check-floorplan`, d81d10d | met |
 | cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,097 placed | base-7, d81d10d | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
-| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI at 204928f | met |
+| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-7), 59af01f | met |
 | power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
@@ -82,8 +83,8 @@ passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`.
 so no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
 work.
 
-Under the release bars (`--release`) an open item fails. Run rel-b2 (base, at `cf62921`) ends `SIGNOFF FAIL
-copper_dme (not signed off): 29 passed; failed: mutants`, and run rel-e2 (ECO revision, at `4e55397`) ends
+Under the release bars (`--release`) an open item fails. Run rel-b3 (base, at `f14014a`) ends `SIGNOFF FAIL
+copper_dme (not signed off): 29 passed; failed: mutants`, and run rel-e3 (ECO revision, at `f14014a`) ends
 `SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen`. Every other check passed in
 both, the record check included.
 
