@@ -116,7 +116,7 @@ ci-7    59af01f      CI command          --             --               --     
   SIGNOFF OPEN on the mutant score alone. rel-b2: the base with ``--release``; SIGNOFF FAIL on the mutant score. rel-e2: the ECO
   revision with ``--release``; SIGNOFF FAIL on the mutant score and the frozen check.
   Record in *Release 1.0 sign-off runs*.
-- mut-7: ``signoff run signoff/copper_dme.toml --only mutants`` again, as the tool item asks, with sign-off
+- mut-7: ``signoff run signoff/copper_dme.toml --only mutants`` again, to retry the tool item, with sign-off
   1.6d as installed: the same draw, the same five survivors, each proof stopped at 20 CPU seconds. Record in
   *Surviving mutants: monitor over the bench runs*.
 - tree-1 to tree-4: the tree stage with buffers 400, 250 (with a skew limit of 0.12 ns), 550 and 700 um apart,
