@@ -140,8 +140,11 @@ First round
        140, 250 and 560 µm), redone once ``N_MESH_UNITS`` is set. At one unit
        they came out at 151, 491 and 605 µm.
      - floorplan of the full design (42.7% in every band) and its global
-       route (6 edges over adjusted capacity, all with free tracks). A
-       density map per band is not yet recorded.
+       route (6 edges over adjusted capacity, all with free tracks). Run
+       ``dens-1`` on base-7: 53.7 to 53.8% cell density in every band after
+       placement, 54.8 to 55.3% after routing; the global route's last 4
+       overflowing edges all lie in band B beside macro S1, and detailed
+       routing cleared them.
 
 The first round also checked and found sound the pins per edge, the wiring
 through the central gaps (300 to 490 crossing nets against about 1,500

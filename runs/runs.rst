@@ -52,6 +52,7 @@ corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063 
 rel-b3  f14014a [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
 rel-e3  f14014a [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  as base-7
 ci-7    59af01f      CI command          --             --               --      --          --     passed, 1,111 s
+dens-1  d81d10d      density by band     --             --               --      4 edges     --     53.7-53.8% placed
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -135,6 +136,9 @@ ci-7    59af01f      CI command          --             --               --     
 - rel-b3: the base with ``--release``; SIGNOFF FAIL on the mutant score. rel-e3: the ECO revision with
   ``--release``; SIGNOFF FAIL on the mutant score and the frozen check. ci-7: ``bash .ci/run`` with an empty
   ``HOME`` in a fresh clone, beside rel-b3. Record in *Release 1.0 sign-off runs*.
+- dens-1: ``scripts/density_map.py`` on base-7's placed and routed DEF: cell density by band and a 30 um tile
+  map, with the global route's last overflowing edges placed by band. Record in *Cell density and congestion by
+  band (run dens-1)*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
