@@ -78,3 +78,15 @@ The survivors are again 4, 5, 12, 15 and 27. Each one's proof command still runs
 seconds (``prlimit --cpu=20`` in ``mutants/proofs/proofN.log.cmd``), and each log is empty, so every one of the
 five proofs was stopped by that limit and none was decided. Sign-off's description of the check speaks of
 about a minute. The item stays open as a tool item.
+
+Probe of the proof's limit (run ``mut-8``)
+------------------------------------------
+
+The proofs' limit of 20 CPU seconds equals the ``seconds`` entry of the bench in ``design.json`` (20), which
+sign-off's description shows without saying what it governs, while the set-aside analysis runs under 24 CPU
+seconds. To learn whether the one follows the other, the mutant check was started again at ``21b7d15`` in a
+scratch worktree with that entry set to 30 (the bench's measured 28.7 s of simulation in run ``base-7``),
+``signoff run signoff/copper_dme.toml --only mutants -j 4 --out build/mutx30``. Its proof commands were written
+with ``prlimit --cpu=20`` (23 of them) and ``--cpu=24`` (8) as before, so the limit does not follow that entry,
+and the run was stopped once this was read, before any verdict. ``design.json`` is unchanged. Neither patience
+(``mut-4``), the installed 1.6d (``mut-7``) nor that entry changes the limit.

@@ -53,6 +53,7 @@ rel-b3  f14014a [8]  base release        +0.631 (0)     --               +0.063 
 rel-e3  f14014a [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  as base-7
 ci-7    59af01f      CI command          --             --               --      --          --     passed, 1,111 s
 dens-1  d81d10d      density by band     --             --               --      4 edges     --     53.7-53.8% placed
+mut-8   21b7d15      mutants, probe      --             --               --      --          --     stopped, limit read
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -139,6 +140,9 @@ dens-1  d81d10d      density by band     --             --               --     
 - dens-1: ``scripts/density_map.py`` on base-7's placed and routed DEF: cell density by band and a 30 um tile
   map, with the global route's last overflowing edges placed by band. Record in *Cell density and congestion by
   band (run dens-1)*.
+- mut-8: the mutant check in a scratch worktree with the bench's ``seconds`` entry at 30 in place of 20; its
+  proofs were still written with a limit of 20 CPU seconds, and it was stopped before a verdict. Record in
+  *Surviving mutants: monitor over the bench runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
