@@ -1,7 +1,7 @@
 # Back end after placement: clock trees, routing, final views and the project's own checks of the layout.
 # Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
 
-.PHONY: cts route finish handoff check-clocks scan-sim xcheck
+.PHONY: cts route finish handoff check-clocks scan-sim xcheck kit-decks kit-density kit-extra kit-antenna
 
 # Layout runs keep to one set of cores, so that their times compare between runs.
 LAYOUT_CPUS ?= 7-14
@@ -106,3 +106,47 @@ scan-sim: $(BUILD)/6_final.odb
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	tests/xcheck/run.sh $(abspath $(BUILD))/xcheck
+
+# KIT DECKS THAT SIGN-OFF LEAVES OUT
+# On the base's GDS: the kit's density rules, its extra (maximal) rules, and a stricter copy of its antenna deck in
+# which a diode counts only on the layers where it is already joined. Each runs in KLayout on one or a few cores
+# for up to hours, so none is part of 'make signoff'. scripts/drc_summary.py counts each report's items and fails
+# on any item or on a report that it cannot read. KIT_DECKS_GDS names another layout to check.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DECKS_GDS ?= $(RESULTS)/6_final.gds
+KIT_DECKS = $(BUILD)/kit_decks
+KIT_DECKS_GDS_DEP = $(if $(filter $(RESULTS)/6_final.gds,$(KIT_DECKS_GDS)),$(BUILD)/6_final.gds)
+KIT_DRC_SWITCHES = -rd drc_json_default=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+  -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+  -rd run_mode=deep -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=false -rd no_beol=false \
+  -rd no_offgrid=false -rd no_angle=false -rd density_sanity=false -rd no_forbidden=false -rd no_pin=false \
+  -rd no_recommended=false -rd topcell=copper_dme -rd input=$(abspath $(KIT_DECKS_GDS))
+
+kit-density: $(KIT_DECKS_GDS_DEP)
+	@mkdir -p $(KIT_DECKS)
+	$(PINNED) klayout -b -r $(KIT_DRC)/rule_decks/density.drc $(KIT_DRC_SWITCHES) -rd threads=4 -rd density=true \
+	  -rd tables=density -rd report=$(abspath $(KIT_DECKS))/density.lyrdb -rd log=$(abspath $(KIT_DECKS))/density.log \
+	  > $(KIT_DECKS)/density.out 2>&1 || { tail -20 $(KIT_DECKS)/density.out; exit 1; }
+	python3 scripts/drc_summary.py $(KIT_DECKS)/density.lyrdb
+
+kit-extra: $(KIT_DECKS_GDS_DEP)
+	@mkdir -p $(KIT_DECKS)
+	$(PINNED) klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc $(KIT_DRC_SWITCHES) -rd threads=4 -rd density=false \
+	  -rd tables=sg13g2_maximal -rd report=$(abspath $(KIT_DECKS))/extra.lyrdb -rd log=$(abspath $(KIT_DECKS))/extra.log \
+	  > $(KIT_DECKS)/extra.out 2>&1 || { tail -20 $(KIT_DECKS)/extra.out; exit 1; }
+	python3 scripts/drc_summary.py $(KIT_DECKS)/extra.lyrdb
+
+# The stricter antenna deck is written from the kit's at run time, never kept in the repository.
+kit-antenna: $(KIT_DECKS_GDS_DEP)
+	@mkdir -p $(KIT_DECKS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $(KIT_DRC)/rule_decks/antenna.drc \
+	  > $(KIT_DECKS)/antenna_strict.drc
+	@cmp -s $(KIT_DRC)/rule_decks/antenna.drc $(KIT_DECKS)/antenna_strict.drc \
+	  && { echo "kit-antenna: the kit's deck did not change under the edit"; exit 2; } || true
+	$(PINNED) klayout -b -r $(KIT_DECKS)/antenna_strict.drc -rd input=$(abspath $(KIT_DECKS_GDS)) -rd topcell=copper_dme \
+	  -rd report=$(abspath $(KIT_DECKS))/antenna.lyrdb -rd log=$(abspath $(KIT_DECKS))/antenna.log \
+	  > $(KIT_DECKS)/antenna.out 2>&1 || { tail -20 $(KIT_DECKS)/antenna.out; exit 1; }
+	python3 scripts/drc_summary.py $(KIT_DECKS)/antenna.lyrdb
+
+kit-decks: kit-density kit-extra kit-antenna
