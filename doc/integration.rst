@@ -254,6 +254,26 @@ the top and of this block add. The block takes 2% (24 mV at 1.2 V) from the
 crossings down to the cell rails. The top keeps 1% (12 mV) for everything up
 to the crossings.
 
+Fill and density
+================
+
+The block carries no metal, Activ or GatPoly fill. The kit's density deck on
+the base's GDS (built at ``d81d10d``, run ``dens-2``) reads these global
+densities over the die: Activ 31.3%, GatPoly 17.7%, Metal1 28.4%, Metal2
+13.9%, Metal3 16.6%, Metal4 14.5%, Metal5 13.8%, TopMetal1 5.7% and
+TopMetal2 0%. Every minimum but GatPoly's is missed (35% for Activ and
+Metal1 to Metal5, 25% for the top metals), Metal2 to Metal5 also miss the
+25% minimum in every 800 µm window, and no maximum is passed.
+
+The top fills the block's area as it fills its own, to the kit's fill rules:
+Activ and GatPoly in the gaps between cell rows and around the macros,
+Metal1 to Metal5 between the block's wires, and the top metals. The block's
+timing views, SPEF files and slack figures carry no fill, so the coupling
+that floating fill adds to the block's nets is not in them. The base has
+0.631 ns of setup slack at 7.8125 ns and the ECO revision 0.485 ns at
+7.52 ns (runs ``base-7`` and ``eco-7``); how much of that fill takes was not
+measured.
+
 Views
 =====
 

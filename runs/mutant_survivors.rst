@@ -20,11 +20,12 @@ survivor   point                                                 (b) counts
 =========  ====================================================  =========================================
 4          ``u_loader.u_ww_pair.order`` stuck at 1               warp edges, idle, both windows ready,
                                                                  order 0
-5          ``~we_q`` stuck at 1 in ``u_engine.u_s3`` read enable  S3 data captured after a write and
-                                                                 before the next read
+5          ``~we_q`` stuck at 1 in ``u_engine.u_s3`` read        S3 data captured after a write and
+           enable                                                before the next read
 12         ``u_mesh.outlier_max`` not reset                      median tests that use a value taken
                                                                  before the first load
-15         framer ``busy`` stuck at 1 in ``expect_tag_next``      edges that would store the changed tag
+15         framer ``busy`` stuck at 1 in                         edges that would store the changed tag
+           ``expect_tag_next``
 27         bit 1 of the S3 write mask stuck at 1                 reads of a word whose high half a low-half
                                                                  write overwrote, before it is restored
 =========  ====================================================  =========================================

@@ -54,6 +54,9 @@ rel-e3  f14014a [8]  ECO release         --             +0.485 (0)       +0.063 
 ci-7    59af01f      CI command          --             --               --      --          --     passed, 1,111 s
 dens-1  d81d10d      density by band     --             --               --      4 edges     --     53.7-53.8% placed
 mut-8   21b7d15      mutants, probe      --             --               --      --          --     stopped, limit read
+dens-2  d81d10d      density, kit deck   --             --               --      --          108    no fill [9]
+ant-3   d81d10d      antenna, strict     --             --               --      --          7 [5]  one bad gate added
+ci-8    cffde06      CI command          --             --               --      --          --     passed, 913 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -143,6 +146,11 @@ mut-8   21b7d15      mutants, probe      --             --               --     
 - mut-8: the mutant check in a scratch worktree with the bench's ``seconds`` entry at 30 in place of 20; its
   proofs were still written with a limit of 20 CPU seconds, and it was stopped before a verdict. Record in
   *Surviving mutants: monitor over the bench runs*.
+- dens-2: the kit's density deck on base-7's GDS, by the kit's runner and again by ``make kit-density`` at
+  ``cffde06``: every minimum density but GatPoly's missed, no maximum passed. ant-3: the stricter antenna deck
+  on a copy of base-7's GDS with the one-gate bad cell added (7 items, all in that cell), and ``make
+  kit-antenna`` at ``cffde06`` on the base alone (0 items). Record in *Kit decks that sign-off leaves out*.
+- ci-8: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``cffde06``.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
@@ -152,3 +160,4 @@ mut-8   21b7d15      mutants, probe      --             --               --     
 [6] Layout built at ``dc65f39``; the later commits change no layout input.
 [7] With the tree stage's setting changed in a scratch worktree.
 [8] Layout built at ``d81d10d``; the later commits change no layout input.
+[9] Density rules only: 8 global minima and 100 windows of 800 um.

@@ -20,9 +20,10 @@ The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (
 
 Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `d81d10d`
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
-the later commits change the documents, the sign-off records and the pending list, and no layout input.
+the later commits change the documents, the sign-off records and the pending list, and add scripts and make
+targets that measure the built layout (the band density map and the kit decks); none changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `59af01f` in 19 minutes (run ci-7); the commits after it change only documents and
+passed in a fresh clone at `cffde06` in 15 minutes (run ci-8); the commits after it change only documents and
 run records.
 
 ## Targets and results: base revision, 128 MHz
@@ -43,7 +44,7 @@ extracted from the layout.
 | outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,796,620 um2 die | base-7 goal, `make check-floorplan`, d81d10d | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-7 routing, `make check-floorplan`, d81d10d | met |
 | cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,499 synthesized, 85,097 placed | base-7, d81d10d | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
-| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-7), 59af01f | met |
+| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-8), cffde06 | met |
 | power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
@@ -54,11 +55,14 @@ tree from 23 to 27 levels to 13 to 16 and the `clk` registers' insertion from 2.
 (record *Sign-off of the base with a shallower clock tree, run 7*). Its whole sign-off (run base-7) reads
 `SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
 faults, record`. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
-sign-off's release leaves them out over 10,000 cells, and density was not checked. Sign-off's RTL check passed
+sign-off's release leaves them out over 10,000 cells. The kit's density deck, run apart on the same GDS (run
+dens-2), finds every layer but GatPoly under its minimum density, since the block carries no fill (record *Kit
+decks that sign-off leaves out*). Sign-off's RTL check passed
 with a note that 558 of its 59,393 compare points rest on 20,000 random cycles rather than a proof; the
 project's own equivalence step proves the synthesized netlist equal to the RTL. A stricter copy of the kit's
-antenna deck found no violation on the base's GDS (run ant-2), and flags an unprotected gate on a one-gate
-bad layout.
+antenna deck found no violation on the base's GDS (run ant-2), and flags an unprotected gate added to a copy of
+that GDS, and nothing else (run ant-3). Cell density is 53.7 to 53.8% in each of the three logic bands after
+placement (run dens-1, record *Cell density and congestion by band*).
 
 ## Targets and results: ECO revision, 133 MHz
 
@@ -97,7 +101,7 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
   tool item. Run again alone with sign-off 1.6d (run mut-7), it gave the same draw and the same five
-  undecided proofs. Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
+  undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
   five differences stored or read (record *Surviving mutants: monitor over the bench runs*). That check covers
   the bench's inputs only, and is not a proof.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
@@ -109,9 +113,13 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   shallower tree offers fewer tap points; hold repair covers the short leads and sign-off's checks pass.
 - Sign-off's RTL check rests 558 of 59,393 compare points on random cycles (its own note); the project's
   equivalence step is a full proof of the synthesized netlist against the RTL.
-- Not run: the kit's extra DRC rules, metal density, and the inside of the SRAM macros, which DRC and LVS take as
-  the kit's black boxes. The stricter antenna deck was tried on a one-gate bad layout only, not on a full
-  layout with a known violation.
+- Density: the block carries no fill, and the kit's density deck (run dens-2) finds Activ, Metal1 to Metal5
+  and both top metals under their minimum densities (Metal2 to Metal5 also in every 800 um window). The top
+  fills the block's area (*Copper-DME integration notes*, *Fill and density*); the block's timing figures
+  carry no fill.
+- Not run: the inside of the SRAM macros, which DRC and LVS take as the kit's black boxes. Not finished: the
+  kit's extra DRC rules, started apart on the base's GDS (run xdrc-1), had written no result when this README
+  was last updated (record *Kit decks that sign-off leaves out*).
 
 ## Building
 
@@ -126,6 +134,7 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `make handoff`, `make eco-handoff` | each revision's hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode); plain `make` builds both |
 | `make eco` | up to three ECO rounds on a copy of the routed base (`eco/`), each extracted, timed, budgeted and proved equivalent |
 | `make survivors` | the twelve bench runs with the surviving-mutant monitor, then its self-test |
+| `make kit-density`, `make kit-extra`, `make kit-antenna` | the kit's density deck, its extra rules and a stricter antenna deck on the base's GDS, each counted by `scripts/drc_summary.py` (hours; not in `make signoff`) |
 | `make signoff` | both revisions to GDS, the project's own checks, then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
 `build/` is scratch and is never committed. Each stage reruns only when the content of its inputs changes.
