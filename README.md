@@ -101,8 +101,9 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
   tool item. Run again alone with sign-off 1.6d (run mut-7), it gave the same draw and the same five
-  undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the
-  five differences stored or read (record *Surviving mutants: monitor over the bench runs*). That check covers
+  undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in,
+  `make survivors` runs the twelve bench runs with a monitor that finds none of the five differences stored or
+  read (record *Surviving mutants: monitor over the bench runs*). That check covers
   the bench's inputs only, and is not a proof.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
   judge, and the 133 MHz revision is not signed off.
@@ -111,6 +112,9 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 - The flow's timer reads output ports 0.06 to 0.14 ns worse than sign-off (run corr-2). It is pessimistic only.
 - Four of the twelve SRAM clock taps land about 0.2 ns off their 0.8 ns aim (0.61 to 1.07 ns ahead), since the
   shallower tree offers fewer tap points; hold repair covers the short leads and sign-off's checks pass.
+- Review finding S3: port and crossing flops are cleared through D a cycle before their asynchronous reset,
+  which the reset bench runs show at the ports, but the timing of their reset-to-output arcs is not covered by
+  any check (*Copper-DME design review*, second round).
 - Sign-off's RTL check rests 558 of 59,393 compare points on random cycles (its own note); the project's
   equivalence step is a full proof of the synthesized netlist against the RTL.
 - Density: the block carries no fill, and the kit's density deck (run dens-2) finds Activ, Metal1 to Metal5
