@@ -331,4 +331,5 @@ feed points listed under Power.
 What was not checked on the views: the timing models were not compared
 against flat timing of the block inside a top, the LEF abstract was not
 checked against the GDS beyond sign-off's own LVS of the block, and the
-kit's extra DRC rules were left out.
+kit's extra DRC rules were left out (a run of them on its own was stopped
+unfinished after 3 hours 49 minutes, run ``xdrc-1``).

@@ -5,7 +5,8 @@ Sign-off's DRC runs the kit's main, back-end and well decks on the block's GDS; 
 rules and, as its release does over 10,000 cells, the kit's extra rules. Its antenna check counts a diode that
 only a higher metal joins. These runs put those three decks to the base of run ``base-7`` (GDS built at
 ``d81d10d``, byte-equal to the release's). ``make kit-density``, ``make kit-extra`` and ``make kit-antenna`` in
-``flow/backend.mk`` repeat them, and ``scripts/drc_summary.py`` counts each report's items by rule; it exits 1 on
+``flow/backend.mk`` repeat them (the first and last were run through make; ``kit-extra`` was not, and its deck
+never ended by hand either), and ``scripts/drc_summary.py`` counts each report's items by rule; it exits 1 on
 any item and 2 on a report that is missing or that it cannot read.
 
 Density (run ``dens-2``)
@@ -62,5 +63,7 @@ Extra rules (run ``xdrc-1``)
 The kit's extra rules (``sg13g2_maximal.drc``), with the switches of the kit's runner, on the routed base's
 GDS.
 
-The run was started at 22:21 on six cores; KLayout used one. It wrote no rule result and no report in the time
-recorded here (see the run table for its state). Until it ends, the extra rules remain not checked.
+The run was given six threads; KLayout kept one core busy. The deck prints a line as each rule ends, and it
+printed none: after 3 hours 49 minutes (4 hours 17 minutes of CPU, 7.3 GB) it had not finished its first rule,
+and it was stopped. Sign-off's own attempt in run ``base-1`` also stopped unfinished. The kit's extra rules
+stay not checked on this block.

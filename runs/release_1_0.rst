@@ -77,6 +77,19 @@ off.
 The continuous-integration command (``bash .ci/run`` with an empty ``HOME``, in a fresh clone at ``59af01f``)
 passed in 1,111 s, while ``rel-b3`` ran beside it.
 
+Whole sign-off at the final commit (run ``base-8``)
+---------------------------------------------------
+
+``signoff run signoff/copper_dme.toml`` (without ``--record``) ran again at ``f3cdd94``, after the commits that
+add the density map, the kit-deck targets and the new pending text, on the same base layout (built at
+``d81d10d``). It took 43 minutes and gave the figures of run ``base-7``: setup +0.631 ns at 7.8125 ns, hold
++0.063 ns, 85,097 placed cells, 102.6 mW, IR drop 0.099%. Its last lines::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN copper_dme (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The mutant score, a pending tool item, is again the only open item. The ECO revision was not run again.
+
 Earlier release runs
 --------------------
 

@@ -57,6 +57,8 @@ mut-8   21b7d15      mutants, probe      --             --               --     
 dens-2  d81d10d      density, kit deck   --             --               --      --          108    no fill [9]
 ant-3   d81d10d      antenna, strict     --             --               --      --          7 [5]  one bad gate added
 ci-8    cffde06      CI command          --             --               --      --          --     passed, 913 s
+xdrc-1  d81d10d      kit extra rules     --             --               --      --          --     stopped unfinished
+base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  as base-7
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -151,6 +153,10 @@ ci-8    cffde06      CI command          --             --               --     
   on a copy of base-7's GDS with the one-gate bad cell added (7 items, all in that cell), and ``make
   kit-antenna`` at ``cffde06`` on the base alone (0 items). Record in *Kit decks that sign-off leaves out*.
 - ci-8: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``cffde06``.
+- xdrc-1: the kit's extra rules (``sg13g2_maximal.drc``) in KLayout on base-7's GDS, with the switches that
+  ``make kit-extra`` uses; no rule had ended after 3 hours 49 minutes, and it was stopped. Record in *Kit decks
+  that sign-off leaves out*. base-8: ``signoff run signoff/copper_dme.toml`` at the final commit; SIGNOFF OPEN
+  on the mutant score alone, figures as base-7. Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

@@ -54,7 +54,8 @@ The base was rebuilt at `d81d10d` with the clock tree's buffers 550 um apart in 
 tree from 23 to 27 levels to 13 to 16 and the `clk` registers' insertion from 2.815 ns to 1.896 ns at most
 (record *Sign-off of the base with a shallower clock tree, run 7*). Its whole sign-off (run base-7) reads
 `SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
-faults, record`. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
+faults, record`. Run again at the final commit `f3cdd94` (run base-8), it gave the same figures and the same
+verdict. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
 sign-off's release leaves them out over 10,000 cells. The kit's density deck, run apart on the same GDS (run
 dens-2), finds every layer but GatPoly under its minimum density, since the block carries no fill (record *Kit
 decks that sign-off leaves out*). Sign-off's RTL check passed
@@ -122,8 +123,8 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   fills the block's area (*Copper-DME integration notes*, *Fill and density*); the block's timing figures
   carry no fill.
 - Not run: the inside of the SRAM macros, which DRC and LVS take as the kit's black boxes. Not finished: the
-  kit's extra DRC rules, started apart on the base's GDS (run xdrc-1), had written no result when this README
-  was last updated (record *Kit decks that sign-off leaves out*).
+  kit's extra DRC rules, run apart on the base's GDS (run xdrc-1), had not ended their first rule after 3 hours
+  49 minutes and were stopped (record *Kit decks that sign-off leaves out*).
 
 ## Building
 
