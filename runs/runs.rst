@@ -59,6 +59,7 @@ ant-3   d81d10d      antenna, strict     --             --               --     
 ci-8    cffde06      CI command          --             --               --      --          --     passed, 913 s
 xdrc-1  d81d10d      kit extra rules     --             --               --      --          --     stopped unfinished
 base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+ci-9    aa098dd      CI command          --             --               --      --          --     passed, 985 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -157,6 +158,7 @@ base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063 
   ``make kit-extra`` uses; no rule had ended after 3 hours 49 minutes, and it was stopped. Record in *Kit decks
   that sign-off leaves out*. base-8: ``signoff run signoff/copper_dme.toml`` at the final commit; SIGNOFF OPEN
   on the mutant score alone, figures as base-7. Record in *Release 1.0 sign-off runs*.
+- ci-9: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``aa098dd``, the last commit with a record.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
