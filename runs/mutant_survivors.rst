@@ -91,3 +91,16 @@ scratch worktree with that entry set to 30 (the bench's measured 28.7 s of simul
 with ``prlimit --cpu=20`` (23 of them) and ``--cpu=24`` (8) as before, so the limit does not follow that entry,
 and the run was stopped once this was read, before any verdict. ``design.json`` is unchanged. Neither patience
 (``mut-4``), the installed 1.6d (``mut-7``) nor that entry changes the limit.
+
+Second retry of the tool item (run ``mut-9``)
+---------------------------------------------
+
+The check was run alone once more at ``d269791``, with sign-off 1.6d as installed, ``signoff run
+signoff/copper_dme.toml --only mutants -j 8 --out build/mut9``. It took 442 s and read as before::
+
+  OPEN  mutants      1 of 2 items passed, 442 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The survivors are again 4, 5, 12, 15 and 27 over all modules, and 96, 97 and 105 in control logic (17 of
+20). Its proof commands carry ``prlimit --cpu=20`` (54) and ``--cpu=24`` (16), as in ``mut-7``. The item stays
+open as a tool item.

@@ -47,7 +47,7 @@ extracted from the layout.
 | equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-8), cffde06 | met |
 | power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa, and mut-9, d269791 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | within 4.1 ps on the 20 worst endpoints of all eight scenes; output ports, timed apart, 0.06 to 0.14 ns pessimistic | corr-2, d81d10d | met on the worst paths; pessimistic at the ports |
 
 The base was rebuilt at `d81d10d` with the clock tree's buffers 550 um apart in place of 250 um, which took the
@@ -101,8 +101,8 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
-  tool item. Run again alone with sign-off 1.6d (run mut-7), it gave the same draw and the same five
-  undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in,
+  tool item. Run again alone with sign-off 1.6d (runs mut-7 and mut-9), it gave the same draw and the same
+  five undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in,
   `make survivors` runs the twelve bench runs with a monitor that finds none of the five differences stored or
   read (record *Surviving mutants: monitor over the bench runs*). That check covers
   the bench's inputs only, and is not a proof.
