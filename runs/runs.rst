@@ -61,6 +61,7 @@ xdrc-1  d81d10d      kit extra rules     --             --               --     
 base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  as base-7
 ci-9    aa098dd      CI command          --             --               --      --          --     passed, 985 s
 mut-9   d269791      mutants only        --             --               --      --          --     25 of 30 caught
+ci-10   f05e8e3      CI command          --             --               --      --          --     passed, 837 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -163,6 +164,7 @@ mut-9   d269791      mutants only        --             --               --     
 - mut-9: ``signoff run signoff/copper_dme.toml --only mutants -j 8`` alone, a second retry of the tool item
   with sign-off 1.6d: the same draw, the same five survivors, each proof under a limit of 20 CPU seconds.
   Record in *Surviving mutants: monitor over the bench runs*.
+- ci-10: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``f05e8e3``, the last commit with a record.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

@@ -23,7 +23,7 @@ Release 1.0 is the commit that carries this README. Its base layout is built fro
 the later commits change the documents, the sign-off records and the pending list, and add scripts and make
 targets that measure the built layout (the band density map and the kit decks); none changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `aa098dd` in 16 minutes (run ci-9); the commits after it change only documents and
+passed in a fresh clone at `f05e8e3` in 14 minutes (run ci-10); the commits after it change only documents and
 run records.
 
 ## Targets and results: base revision, 128 MHz
