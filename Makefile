@@ -127,7 +127,7 @@ ci: place equiv early check-floorplan
 
 # SIGN-OFF
 # The routed base with its views, the project's own checks of what sign-off does not measure, then sign-off.
-signoff: finish check-floorplan check-clocks scan-sim xcheck survivors
+signoff: finish check-floorplan check-clocks check-reset-arcs scan-sim xcheck survivors
 	signoff run $(SIGNOFF)
 	$(MAKE) eco-signoff
 

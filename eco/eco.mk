@@ -1,7 +1,7 @@
 # Timing ECO on the routed base, in three rounds that each start from the one before. Included by the
 # Makefile after the back end.
 
-.PHONY: eco eco-handoff eco-rounds eco-budget eco-equiv eco-check-clocks eco-scan-sim eco-signoff
+.PHONY: eco eco-handoff eco-rounds eco-budget eco-equiv eco-check-clocks eco-check-reset-arcs eco-scan-sim eco-signoff
 
 ECO_BUILD ?= build/copper_dme_eco
 ECO_RESULTS := $(abspath $(ECO_BUILD))
@@ -158,9 +158,17 @@ eco-equiv: $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).equiv/pass)
 # The final database is the last round's, written again with its views.
 eco-check-clocks: $(ECO_BUILD)/$(ECO_LAST).clocks.txt
 
+# The reset-arc check on the revision's final database, at its own period.
+eco-check-reset-arcs: $(ECO_FINAL_SPEF)
+	@mkdir -p $(ECO_BUILD)/logs
+	@$(RESET_ARC_ENV) $(ECO_ENV) $(PINNED) $(call layout,scripts/check_reset_arcs.tcl,$(ECO_BUILD)/logs/check_reset_arcs.log); \
+	  status=$$?; grep -E "^(registers|reset arc|proof|FAIL)" $(ECO_BUILD)/logs/check_reset_arcs.log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^reset arc check: FAIL" $(ECO_BUILD)/logs/check_reset_arcs.log; then \
+	    tail -20 $(ECO_BUILD)/logs/check_reset_arcs.log; fi; exit $$status
+
 eco-scan-sim: $(ECO_BUILD)/6_final.odb
 	tests/scan/run.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_sim
 
 # SIGN-OFF
-eco-signoff: eco eco-budget eco-equiv eco-check-clocks eco-scan-sim
+eco-signoff: eco eco-budget eco-equiv eco-check-clocks eco-check-reset-arcs eco-scan-sim
 	signoff run $(ECO_SIGNOFF)

@@ -1,7 +1,7 @@
 # Back end after placement: clock trees, routing, final views and the project's own checks of the layout.
 # Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
 
-.PHONY: cts route finish handoff check-clocks scan-sim xcheck kit-decks kit-density kit-extra kit-antenna
+.PHONY: cts route finish handoff check-clocks check-reset-arcs scan-sim xcheck kit-decks kit-density kit-extra kit-antenna
 
 # Layout runs keep to one set of cores, so that their times compare between runs.
 LAYOUT_CPUS ?= 7-14
@@ -95,6 +95,22 @@ check-clocks: $(FINAL_SPEF)
 	    $(PINNED) $(call layout,scripts/check_clocks.tcl,$(BUILD)/logs/check_clocks_$$mode.log) || status=1; \
 	  grep -E "^(func|shift|mode|FAIL|clock check)" $(BUILD)/logs/check_clocks_$$mode.log; \
 	done; exit $$status
+
+# RESET-ARC CHECK
+# The paths through the registers' asynchronous clear arcs into the ports and across the two clock domains, on
+# the extracted layout at both corners, with a proof for the port paths that miss (scripts/check_reset_arcs.tcl).
+# RESET_ARC_MIN_SLACK_NS raises the bar and RESET_ARC_EARLY_LEVEL sets the early resets' constant; both are for
+# trying the check on a bad input.
+RESET_ARC_MIN_SLACK_NS ?= 0.0
+RESET_ARC_EARLY_LEVEL ?= 0
+RESET_ARC_ENV = RESET_ARC_MIN_SLACK_NS=$(RESET_ARC_MIN_SLACK_NS) RESET_ARC_EARLY_LEVEL=$(RESET_ARC_EARLY_LEVEL)
+
+check-reset-arcs: $(FINAL_SPEF)
+	@mkdir -p $(BUILD)/logs
+	@$(RESET_ARC_ENV) $(LAYOUT_ENV) $(PINNED) $(call layout,scripts/check_reset_arcs.tcl,$(BUILD)/logs/check_reset_arcs.log); \
+	  status=$$?; grep -E "^(registers|reset arc|proof|FAIL)" $(BUILD)/logs/check_reset_arcs.log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^reset arc check: FAIL" $(BUILD)/logs/check_reset_arcs.log; then \
+	    tail -20 $(BUILD)/logs/check_reset_arcs.log; fi; exit $$status
 
 # SCAN SHIFT SIMULATION
 # A pattern shifted through every chain of the final netlist, checked against the stitching report.
