@@ -194,8 +194,11 @@ Second round
      - The synchroniser samples the port for assertion too, and port and
        crossing flops are cleared through D one cycle before the asynchronous
        reset reaches them.
-     - ``reset_clk`` and ``reset_both`` at the ports. The timing of the
-       reset arcs is not yet covered.
+     - ``reset_clk`` and ``reset_both`` at the ports. The reset-arc check
+       (``make check-reset-arcs``) times the arcs into the ports and the
+       crossings at both corners, and proves that each register whose arc
+       misses a port budget holds its reset value through D when the arc
+       fires (runs ``rarc-1``, ``rarc-4``). Scan shift is not judged.
    * - S4
      - The crossings between ``clk`` and ``cfg_clk`` are timed as
        single-period paths with aligned edges, but the plan put the

@@ -111,7 +111,13 @@ Resets
 - The two may be asserted together or alone, in either order and with any
   overlap.
 - In scan shift (``test_mode`` = 1) the synchronisers are bypassed and the
-  resets act straight from the pins.
+  resets act straight from the pins, on every register's asynchronous clear.
+  The test program holds both resets still while it shifts: a reset pin's
+  change reaches the outputs through the clear arcs later than a shift
+  cycle's output budget (7.414 ns late at the slow corner, run ``rarc-1``).
+- In the functional mode the outputs do not change through the clear arcs:
+  each register that drives an output and whose arc would miss the output's
+  budget is cleared through D at the same clock edge (run ``rarc-1``).
 
 A reset of one domain alone is safe. After a ``clk`` reset the configuration
 written over AXI4-Lite is kept and reloaded into the ``clk`` side, and AXI

@@ -104,3 +104,15 @@ signoff/copper_dme.toml --only mutants -j 8 --out build/mut9``. It took 442 s an
 The survivors are again 4, 5, 12, 15 and 27 over all modules, and 96, 97 and 105 in control logic (17 of
 20). Its proof commands carry ``prlimit --cpu=20`` (54) and ``--cpu=24`` (16), as in ``mut-7``. The item stays
 open as a tool item.
+
+Third retry of the tool item (run ``mut-10``)
+---------------------------------------------
+
+Run alone again at ``662adb5`` (no RTL, bench or configuration change since ``d269791``), with sign-off 1.6d as
+installed, ``signoff run signoff/copper_dme.toml --only mutants -j 8 --out build/mut10``. It took 446 s::
+
+  OPEN  mutants      1 of 2 items passed, 446 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the same proof limits
+(``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times). The item stays open as a tool item.

@@ -62,6 +62,11 @@ base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063 
 ci-9    aa098dd      CI command          --             --               --      --          --     passed, 985 s
 mut-9   d269791      mutants only        --             --               --      --          --     25 of 30 caught
 ci-10   f05e8e3      CI command          --             --               --      --          --     passed, 837 s
+mut-10  662adb5      mutants only        --             --               --      --          --     25 of 30 caught
+rarc-1  835547b [8]  reset-arc check     --             --               +0.547  --          --     PASS, 131 proved
+rarc-2  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
+rarc-3  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
+rarc-4  835547b [8]  reset arcs, ECO     --             --               +0.547  --          --     PASS, 132 proved
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -165,6 +170,11 @@ ci-10   f05e8e3      CI command          --             --               --     
   with sign-off 1.6d: the same draw, the same five survivors, each proof under a limit of 20 CPU seconds.
   Record in *Surviving mutants: monitor over the bench runs*.
 - ci-10: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``f05e8e3``, the last commit with a record.
+- mut-10: the mutant check alone once more, a third retry of the tool item with sign-off 1.6d: the same draw,
+  survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- rarc-1 to rarc-4: the reset-arc check (``make check-reset-arcs``, ``make eco-check-reset-arcs``); hold is the
+  worst through the arcs at ports and crossings. rarc-2 holds the early reset at 1 and rarc-3 sets a 2 ns bar,
+  each a bad input. Record in *Reset-arc timing (review finding S3)*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
