@@ -90,6 +90,54 @@ add the density map, the kit-deck targets and the new pending text, on the same 
 
 The mutant score, a pending tool item, is again the only open item. The ECO revision was not run again.
 
+Both revisions by ``make signoff`` at ``b7d9568`` (runs ``base-9``, ``eco-8``)
+--------------------------------------------------------------------------------
+
+``make signoff`` ran in a clean worktree at ``b7d9568``, the commit that adds the reset-arc check to the
+sign-off targets, on the layouts built at ``d81d10d`` (no stage was rebuilt: no layout input had changed). It
+ran the project's own checks (floorplan, clocks, reset arcs, scan shift, four-state reset, the survivor monitor
+and its self-test), the whole sign-off of the base, then the ECO revision's round budgets, equivalence, clock
+and reset-arc checks, scan shift and its whole sign-off, and ended with exit status 0 after 5,862 s. The own
+checks' last lines::
+
+  floorplan check: pass
+  clock check func: pass
+  clock check shift: pass
+  reset arc check: PASS
+  scan: 8 chains, 5288 shifts, 0 errors
+  xcheck: 4 reset cycles, 0 unknown samples
+  SURVIVORS PASS
+  SELF-TEST PASS: the inverted survivor 5 condition failed the check
+
+Base, run ``base-9``::
+
+  PASS  electrical   19 of 19 items passed, 382 s
+  PASS  slack        42 of 42 items passed, 408 s
+  OPEN  mutants      1 of 2 items passed, 787 s
+  PASS  ir           2 of 2 items passed, 2192 s
+  PASS  lvs          12 of 12 items passed, 2521 s
+  PASS  drc          3 of 3 items passed, 2534 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN copper_dme (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, run ``eco-8`` (the rounds again empty: 0 of 2,553 instances touched in each)::
+
+  OPEN  frozen       0 of 1 items passed, 35 s
+          error run: frozen.start is the final layout itself
+  PASS  electrical   19 of 19 items passed, 419 s
+  PASS  slack        42 of 42 items passed, 436 s
+  OPEN  mutants      1 of 2 items passed, 1000 s
+  PASS  ir           2 of 2 items passed, 2233 s
+  PASS  lvs          12 of 12 items passed, 2554 s
+  PASS  drc          3 of 3 items passed, 2596 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN copper_dme_eco (not signed off): 29 passed; open: mutants, frozen; not applicable: rebuilt, levels, faults
+
+The figures are those of ``base-7`` and ``eco-7``: setup +0.631 ns at 7.8125 ns and +0.485 ns at 7.52 ns (slow
+corner), hold +0.063 ns, 102.6 mW and 106.6 mW, 83,299 timed endpoints. Only the pending items are open.
+
 Earlier release runs
 --------------------
 

@@ -67,6 +67,8 @@ rarc-1  835547b [8]  reset-arc check     --             --               +0.547 
 rarc-2  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
 rarc-3  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
 rarc-4  835547b [8]  reset arcs, ECO     --             --               +0.547  --          --     PASS, 132 proved
+base-9  b7d9568 [8]  make signoff        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+eco-8   b7d9568 [8]  make signoff, ECO   --             +0.485 (0)       +0.063  --          0 [3]  as base-7
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -175,6 +177,9 @@ rarc-4  835547b [8]  reset arcs, ECO     --             --               +0.547 
 - rarc-1 to rarc-4: the reset-arc check (``make check-reset-arcs``, ``make eco-check-reset-arcs``); hold is the
   worst through the arcs at ports and crossings. rarc-2 holds the early reset at 1 and rarc-3 sets a 2 ns bar,
   each a bad input. Record in *Reset-arc timing (review finding S3)*.
+- base-9, eco-8: ``make signoff`` at ``b7d9568``: the own checks, the reset-arc check included, then the whole
+  sign-off of each revision; SIGNOFF OPEN on the pending items alone (the mutant score; for the ECO revision
+  also the frozen check). Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

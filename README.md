@@ -21,7 +21,8 @@ The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (
 Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `d81d10d`
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
 the later commits change the documents, the sign-off records and the pending list, and add scripts and make
-targets that measure the built layout (the band density map and the kit decks); none changes a layout input.
+targets that measure the built layout (the band density map, the kit decks and the reset-arc check); none
+changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
 passed in a fresh clone at `f05e8e3` in 14 minutes (run ci-10); the commits after it change only documents and
 run records.
@@ -47,15 +48,16 @@ extracted from the layout.
 | equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-8), cffde06 | met |
 | power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa, and mut-9, d269791 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa, mut-9, d269791, and mut-10, 662adb5 | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | within 4.1 ps on the 20 worst endpoints of all eight scenes; output ports, timed apart, 0.06 to 0.14 ns pessimistic | corr-2, d81d10d | met on the worst paths; pessimistic at the ports |
+| reset arcs (review finding S3) | through the asynchronous clear arcs: hold at ports and crossings and setup on crossings at least 0 ns; a port path that misses only through a register proved cleared through D | hold +0.547 ns, crossing setup +1.680 ns; 131 port paths up to 2.631 ns late at the slow corner, all 131 registers proved | rarc-1, own check of 835547b on the layout of d81d10d | met in the functional mode; scan shift not judged |
 
 The base was rebuilt at `d81d10d` with the clock tree's buffers 550 um apart in place of 250 um, which took the
 tree from 23 to 27 levels to 13 to 16 and the `clk` registers' insertion from 2.815 ns to 1.896 ns at most
 (record *Sign-off of the base with a shallower clock tree, run 7*). Its whole sign-off (run base-7) reads
 `SIGNOFF OPEN copper_dme (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
-faults, record`. Run again at the final commit `f3cdd94` (run base-8), it gave the same figures and the same
-verdict. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
+faults, record`. Run again at `f3cdd94` (run base-8), and by `make signoff` at `b7d9568` after the project's own checks, the
+reset-arc check included (run base-9), it gave the same figures and the same verdict. DRC ran the kit's main, back-end and well decks; the kit's extra rules are left out, as
 sign-off's release leaves them out over 10,000 cells. The kit's density deck, run apart on the same GDS (run
 dens-2), finds every layer but GatPoly under its minimum density, since the block carries no fill (record *Kit
 decks that sign-off leaves out*). Sign-off's RTL check passed
@@ -78,12 +80,14 @@ the base.
 | frozen RTL, floorplan, pins, clock tree | unchanged from the base | layout byte-equal to the base's | eco-7 frozen check, round budgets | open: sign-off judges a frozen table only against a changed layout |
 | equivalence | each round proved equal to the synthesized netlist | 3 of 3 proved | eco-r4, d81d10d | met |
 | insertion delay | at most 3.0 ns on max RC after each round | 1.896 ns | round reports, d81d10d | met |
+| reset arcs (review finding S3) | as for the base, at 7.52 ns | hold +0.547 ns, crossing setup +1.388 ns; 132 port registers proved | rarc-4, own check of 835547b on the layout of d81d10d | met in the functional mode |
 | electrical | Liberty's limits | every pin within them | eco-7, d81d10d | met |
 | static IR drop | 2% per rail | 0.103% | eco-7, d81d10d | met |
 | power | none set | 106.6 mW on the workload at 7.52 ns | eco-7, d81d10d | recorded |
 | mutants | 85% of 30 | 83.3% (same RTL and benches) | eco-7, d81d10d | open, as for the base |
 
-The 133 MHz revision is not signed off. Its verdict line reads `SIGNOFF OPEN copper_dme_eco (not signed off): 28
+The 133 MHz revision is not signed off. Its verdict line (run eco-7, and again run eco-8 by `make signoff` at
+`b7d9568`) reads `SIGNOFF OPEN copper_dme_eco (not signed off): 28
 passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`. The base already meets 7.52 ns,
 so no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
 work.
@@ -101,11 +105,11 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
-  tool item. Run again alone with sign-off 1.6d (runs mut-7 and mut-9), it gave the same draw and the same
-  five undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). Standing in,
-  `make survivors` runs the twelve bench runs with a monitor that finds none of the five differences stored or
-  read (record *Surviving mutants: monitor over the bench runs*). That check covers
-  the bench's inputs only, and is not a proof.
+  tool item. Run again alone with sign-off 1.6d (runs mut-7, mut-9 and mut-10), it gave the same draw and
+  the same five undecided proofs, and with the bench's `seconds` entry raised the limit stayed (probe mut-8).
+  Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the five
+  differences stored or read (record *Surviving mutants: monitor over the bench runs*). That check covers the
+  bench's inputs only, and is not a proof.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
   judge, and the 133 MHz revision is not signed off.
 - Synthesis stays at 7.52 ns, because every netlist synthesized for 7.8125 ns left multiplier cones undecided
@@ -113,9 +117,10 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 - The flow's timer reads output ports 0.06 to 0.14 ns worse than sign-off (run corr-2). It is pessimistic only.
 - Four of the twelve SRAM clock taps land about 0.2 ns off their 0.8 ns aim (0.61 to 1.07 ns ahead), since the
   shallower tree offers fewer tap points; hold repair covers the short leads and sign-off's checks pass.
-- Review finding S3: port and crossing flops are cleared through D a cycle before their asynchronous reset,
-  which the reset bench runs show at the ports, but the timing of their reset-to-output arcs is not covered by
-  any check (*Copper-DME design review*, second round).
+- Review finding S3's reset arcs in scan shift are not judged by the reset-arc check: a reset pin's change
+  would reach the outputs 7.414 ns after a shift cycle's output budget (run rarc-1), so the test program must
+  hold both resets still while it shifts (*Copper-DME integration notes*, *Resets*). In the functional mode
+  the arcs are covered (run rarc-1).
 - Sign-off's RTL check rests 558 of 59,393 compare points on random cycles (its own note); the project's
   equivalence step is a full proof of the synthesized netlist against the RTL.
 - Density: the block carries no fill, and the kit's density deck (run dens-2) finds Activ, Metal1 to Metal5
@@ -140,7 +145,8 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `make eco` | up to three ECO rounds on a copy of the routed base (`eco/`), each extracted, timed, budgeted and proved equivalent |
 | `make survivors` | the twelve bench runs with the surviving-mutant monitor, then its self-test |
 | `make kit-density`, `make kit-extra`, `make kit-antenna` | the kit's density deck, its extra rules and a stricter antenna deck on the base's GDS, each counted by `scripts/drc_summary.py` (hours; not in `make signoff`) |
-| `make signoff` | both revisions to GDS, the project's own checks, then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
+| `make check-reset-arcs`, `make eco-check-reset-arcs` | each revision's paths through the registers' asynchronous clear arcs into the ports and crossings, with the proof that the slow port registers are cleared through D (`scripts/check_reset_arcs.tcl`) |
+| `make signoff` | both revisions to GDS, the project's own checks (floorplan, clocks, reset arcs, scan shift, four-state reset, survivors, and each ECO round's budget and proof), then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
 `build/` is scratch and is never committed. Each stage reruns only when the content of its inputs changes.
 
