@@ -138,6 +138,41 @@ ECO revision, run ``eco-8`` (the rounds again empty: 0 of 2,553 instances touche
 The figures are those of ``base-7`` and ``eco-7``: setup +0.631 ns at 7.8125 ns and +0.485 ns at 7.52 ns (slow
 corner), hold +0.063 ns, 102.6 mW and 106.6 mW, 83,299 timed endpoints. Only the pending items are open.
 
+Release runs at ``06e3069`` (runs ``rel-b4``, ``rel-e4``)
+----------------------------------------------------------
+
+Both revisions under the release bars again, one after the other in a clean worktree at ``06e3069`` (after
+``make signoff`` of ``b7d9568``), on the same layouts. Base, ``signoff run signoff/copper_dme.toml --release``
+(2,789 s)::
+
+  PASS  electrical   19 of 19 items passed, 756 s
+  PASS  slack        42 of 42 items passed, 808 s
+  FAIL  mutants      1 of 2 items passed, 1278 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+  PASS  ir           2 of 2 items passed, 2472 s
+  PASS  lvs          12 of 12 items passed, 2742 s
+  PASS  drc          3 of 3 items passed, 2753 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL copper_dme (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, ``signoff run signoff/copper_dme_eco.toml --release`` (2,597 s)::
+
+  ERROR frozen       0 of 1 items passed, 35 s
+          error run: frozen.start is the final layout itself
+  PASS  electrical   19 of 19 items passed, 544 s
+  PASS  slack        42 of 42 items passed, 561 s
+  FAIL  mutants      1 of 2 items passed, 759 s
+  PASS  ir           2 of 2 items passed, 2253 s
+  PASS  lvs          12 of 12 items passed, 2544 s
+  PASS  drc          3 of 3 items passed, 2560 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen; not applicable: rebuilt, levels, faults
+
+As in ``rel-b3`` and ``rel-e3``, each fails only on what its whole run leaves open. The continuous-integration
+command passed in a fresh clone at ``06e3069`` in 1,274 s (run ``ci-11``), while ``rel-b4`` ran beside it.
+
 Earlier release runs
 --------------------
 

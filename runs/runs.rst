@@ -69,6 +69,9 @@ rarc-3  835547b [8]  reset arcs, bad     --             --               --     
 rarc-4  835547b [8]  reset arcs, ECO     --             --               +0.547  --          --     PASS, 132 proved
 base-9  b7d9568 [8]  make signoff        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
 eco-8   b7d9568 [8]  make signoff, ECO   --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+ci-11   06e3069      CI command          --             --               --      --          --     passed, 1,274 s
+rel-b4  06e3069 [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  FAIL: mutants
+rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  FAIL: mutants, frozen
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -180,6 +183,9 @@ eco-8   b7d9568 [8]  make signoff, ECO   --             +0.485 (0)       +0.063 
 - base-9, eco-8: ``make signoff`` at ``b7d9568``: the own checks, the reset-arc check included, then the whole
   sign-off of each revision; SIGNOFF OPEN on the pending items alone (the mutant score; for the ECO revision
   also the frozen check). Record in *Release 1.0 sign-off runs*.
+- ci-11: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``06e3069``, beside rel-b4.
+- rel-b4, rel-e4: ``signoff run ... --release`` for each revision at ``06e3069``; each fails only on its
+  pending items. Record in *Release 1.0 sign-off runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

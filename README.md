@@ -24,8 +24,8 @@ the later commits change the documents, the sign-off records and the pending lis
 targets that measure the built layout (the band density map, the kit decks and the reset-arc check); none
 changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `f05e8e3` in 14 minutes (run ci-10); the commits after it change only documents and
-run records.
+passed in a fresh clone at `06e3069` in 21 minutes (run ci-11, beside a sign-off run); the commits after it
+change only documents and run records.
 
 ## Targets and results: base revision, 128 MHz
 
@@ -92,10 +92,10 @@ passed; open: mutants, frozen; not applicable: rebuilt, levels, faults, record`.
 so no round had work and the revision equals the base; nothing was slowed or left unrepaired to give the rounds
 work.
 
-Under the release bars (`--release`) an open item fails. Run rel-b3 (base, at `f14014a`) ends `SIGNOFF FAIL
-copper_dme (not signed off): 29 passed; failed: mutants`, and run rel-e3 (ECO revision, at `f14014a`) ends
-`SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen`. Every other check passed in
-both, the record check included.
+Under the release bars (`--release`) an open item fails. Run rel-b4 (base, at `06e3069`) ends `SIGNOFF FAIL
+copper_dme (not signed off): 29 passed; failed: mutants`, and run rel-e4 (ECO revision, at `06e3069`) ends
+`SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen`, as runs rel-b3 and rel-e3
+did at `f14014a`. Every other check passed in both, the record check included.
 
 ## RTL freeze
 
