@@ -116,3 +116,45 @@ installed, ``signoff run signoff/copper_dme.toml --only mutants -j 8 --out build
 
 The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the same proof limits
 (``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times). The item stays open as a tool item.
+
+Fourth retry of the tool item (run ``mut-11``)
+----------------------------------------------
+
+Run alone again at ``901ef99`` (no RTL, bench or configuration change since ``d269791``), with sign-off 1.6d as
+installed, ``signoff run signoff/copper_dme.toml --only mutants -j 8 --out build/mut11``. It took 464 s::
+
+  OPEN  mutants      1 of 2 items passed, 464 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the same proof limits
+(``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times). The item stays open as a tool item.
+
+Probe of survivor 4: a hold before a window's last beat (run ``surv-2``)
+------------------------------------------------------------------------
+
+The buffers run holds ``wr_ready`` low six beats before the end of a warped window. That stops the warp in
+``WARP_RUN`` before the window is released, so the loader fills the other buffer but never the one in use. At
+``901ef99`` we tried a hold before the last beat instead, which lets the warp release its window first. The
+buffers case was changed in a scratch copy to add holds of 4,000 cycles before beats 767 and 1023 (the last
+beats of windows taken from buffer 1 while buffer 0 holds the next one), and a trace of the warp state, the
+buffers' full bits and order, and the stream counts was bound into the bench. Both were discarded afterwards,
+and the committed case is unchanged. The run passed, and the trace around the first new hold reads
+(cycle, warp state, full, order, release, ``wr_ready``, ``wr_`` and ``rw_`` beats)::
+
+  233693 state 5 full 11 order 1 release 00 wr_ready 1 wr 767 rw 9003
+  233694 state 5 full 11 order 1 release 00 wr_ready 0 wr 767 rw 9003
+  233698 state 5 full 11 order 1 release 10 wr_ready 0 wr 767 rw 9003
+  233699 state 5 full 01 order 0 release 00 wr_ready 0 wr 767 rw 9003
+  233702 state 0 full 01 order 0 release 00 wr_ready 0 wr 767 rw 9006
+  233703 state 1 full 01 order 0 release 00 wr_ready 0 wr 767 rw 9007
+  233900 state 4 full 11 order 0 release 00 wr_ready 0 wr 767 rw 9204
+
+The warp leaves ``WARP_DRAIN`` when the window's last beat enters its output stage, four cycles after the
+release, whether or not ``wr_ready`` is high. It is back in ``WARP_IDLE`` for one cycle with a single window
+full, and the refilled buffer is full again 198 cycles later, with the warp already in ``WARP_RUN``. Over the
+whole run the warp was never idle with both windows available. It was idle with both full in four cycles, each
+right after a dropped window, which the warp releases in that cycle. This agrees with the reason from the RTL:
+the release comes four cycles before ``WARP_IDLE`` in every window of the run, and a window takes about 200
+``rw_`` beats to fill, so no timing of ``wr_ready`` brings both windows to the idle warp. The same holds for
+control survivor 97 (``&available`` stuck at 0 in ``pick_buf``). This is the fourth bench attempt on the
+survivors, and it caught none. The run was made in the team's simulator (``tools/simulate.sh``) with seed 12.

@@ -72,6 +72,8 @@ eco-8   b7d9568 [8]  make signoff, ECO   --             +0.485 (0)       +0.063 
 ci-11   06e3069      CI command          --             --               --      --          --     passed, 1,274 s
 rel-b4  06e3069 [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  FAIL: mutants
 rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  FAIL: mutants, frozen
+mut-11  901ef99      mutants only        --             --               --      --          --     25 of 30 caught
+surv-2  901ef99      survivor 4 probe    --             --               --      --          --     not reached
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -186,6 +188,11 @@ rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063 
 - ci-11: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``06e3069``, beside rel-b4.
 - rel-b4, rel-e4: ``signoff run ... --release`` for each revision at ``06e3069``; each fails only on its
   pending items. Record in *Release 1.0 sign-off runs*.
+- mut-11: the mutant check alone, a fourth retry of the tool item with sign-off 1.6d: the same draw, survivors
+  and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- surv-2: the buffers run with two more holds of ``wr_ready``, each before a window's last beat, and a trace
+  of the warp's window buffers, in a scratch copy; the warp was never idle with both windows available, so
+  survivor 4 stays unreached. Record in *Surviving mutants: monitor over the bench runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
