@@ -74,6 +74,7 @@ rel-b4  06e3069 [8]  base release        +0.631 (0)     --               +0.063 
 rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  FAIL: mutants, frozen
 mut-11  901ef99      mutants only        --             --               --      --          --     25 of 30 caught
 surv-2  901ef99      survivor 4 probe    --             --               --      --          --     not reached
+ci-12   7a93bdb      CI command          --             --               --      --          --     passed, 864 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -193,6 +194,7 @@ surv-2  901ef99      survivor 4 probe    --             --               --     
 - surv-2: the buffers run with two more holds of ``wr_ready``, each before a window's last beat, and a trace
   of the warp's window buffers, in a scratch copy; the warp was never idle with both windows available, so
   survivor 4 stays unreached. Record in *Surviving mutants: monitor over the bench runs*.
+- ci-12: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``7a93bdb``.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
