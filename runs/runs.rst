@@ -75,6 +75,7 @@ rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063 
 mut-11  901ef99      mutants only        --             --               --      --          --     25 of 30 caught
 surv-2  901ef99      survivor 4 probe    --             --               --      --          --     not reached
 ci-12   7a93bdb      CI command          --             --               --      --          --     passed, 864 s
+mut-12  ab8cf3c      mutants only        --             --               --      --          --     25 of 30 caught
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -195,6 +196,8 @@ ci-12   7a93bdb      CI command          --             --               --     
   of the warp's window buffers, in a scratch copy; the warp was never idle with both windows available, so
   survivor 4 stays unreached. Record in *Surviving mutants: monitor over the bench runs*.
 - ci-12: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``7a93bdb``.
+- mut-12: the mutant check alone, a fifth retry of the tool item with sign-off 1.6d: the same draw, survivors
+  and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
