@@ -76,6 +76,7 @@ mut-11  901ef99      mutants only        --             --               --     
 surv-2  901ef99      survivor 4 probe    --             --               --      --          --     not reached
 ci-12   7a93bdb      CI command          --             --               --      --          --     passed, 864 s
 mut-12  ab8cf3c      mutants only        --             --               --      --          --     25 of 30 caught
+ci-13   e963cc2      CI command          --             --               --      --          --     passed, 772 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -198,6 +199,7 @@ mut-12  ab8cf3c      mutants only        --             --               --     
 - ci-12: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``7a93bdb``.
 - mut-12: the mutant check alone, a fifth retry of the tool item with sign-off 1.6d: the same draw, survivors
   and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- ci-13: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``e963cc2``.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

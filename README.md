@@ -24,7 +24,7 @@ the later commits change the documents, the sign-off records and the pending lis
 targets that measure the built layout (the band density map, the kit decks and the reset-arc check); none
 changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `7a93bdb` in 14 minutes (run ci-12); the commits after it change only documents and
+passed in a fresh clone at `e963cc2` in 13 minutes (run ci-13); the commits after it change only documents and
 run records.
 
 ## Targets and results: base revision, 128 MHz
