@@ -337,5 +337,8 @@ feed points listed under Power.
 What was not checked on the views: the timing models were not compared
 against flat timing of the block inside a top, the LEF abstract was not
 checked against the GDS beyond sign-off's own LVS of the block, and the
-kit's extra DRC rules were left out (a run of them on its own was stopped
-unfinished after 3 hours 49 minutes, run ``xdrc-1``).
+kit's extra DRC rules were not run to their end: in 500 um tiles (run
+``xdrc-5``) 231 of 272 rules ended, 230 without an item and pSD.d with 337
+items that are not yet located; the latch-up and metal slit rules did not
+run, and in the kit's own modes the deck did not get past its derived layers
+(runs ``xdrc-1`` to ``xdrc-4``).

@@ -1,5 +1,5 @@
-Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1)
-================================================================
+Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-5)
+=========================================================================
 
 Sign-off's DRC runs the kit's main, back-end and well decks on the block's GDS; it leaves out the kit's density
 rules and, as its release does over 10,000 cells, the kit's extra rules. Its antenna check counts a diode that
@@ -67,3 +67,46 @@ The run was given six threads; KLayout kept one core busy. The deck prints a lin
 printed none: after 3 hours 49 minutes (4 hours 17 minutes of CPU, 7.3 GB) it had not finished its first rule,
 and it was stopped. Sign-off's own attempt in run ``base-1`` also stopped unfinished. The kit's extra rules
 stay not checked on this block.
+
+Where the extra rules stop (runs ``xdrc-2`` to ``xdrc-5``)
+-----------------------------------------------------------
+
+Four more attempts on the same GDS (SHA-1 ``eb12d09e``, built at ``d81d10d``), with the switches of ``make
+kit-extra``. Each ran a copy of the kit's deck, written at run time and then discarded, with two lines added
+after the run-mode setup: ``$stdout.sync = true`` and KLayout's ``verbose(true)``, which logs every layer
+operation with its time and memory. One more change per run is named below; no rule was changed.
+
+The deck first derives about 495 layers (its lines from ``Activ_Act_a`` to ``nw_outDev``) and only then runs
+its 272 rules, so no rule can report before the last derived layer is made. That is why run ``xdrc-1``
+printed no rule line. The logs show where the time goes:
+
+- ``xdrc-2``: deep mode, six threads, on cores 0 to 5. The 29-step grow of contacts inside active
+  (``size_Cont``, 6 um in steps of 0.21 um, each step a size and an AND) took about 30 minutes. The run then
+  reached the derived layer ``Abut_PWell_Tie_NAct`` (N+ active that interacts with an abutted substrate tie),
+  whose interaction test is a per-polygon DRC operation, after 934 logged operations and within 1 hour 47
+  minutes, and was still in that one operation, on one core at about 7 GB, when it was stopped at 4 hours 0
+  minutes. KLayout did not act on the time-out's TERM signal, and the run was killed.
+- ``xdrc-3``: flat mode, one thread, on core 6. It logged 266 operations in 47 minutes (``xdrc-2`` had 330 by
+  then) and held 13.4 GB, with the grow of contacts still ahead, so it was stopped to free the cores.
+- ``xdrc-4``: deep mode, eight threads, on cores 6 to 13, with the latch-up rules switched off
+  (``-rd latchUpRules=false``), which leaves out the deck's other long grow (20 um in 0.1 um steps for
+  LU.a). The derived layers are made whatever the switches, so it reached the same operation as ``xdrc-2``,
+  after 934 operations and between 1 hour 30 minutes and 2 hours in, and it was there when it was stopped at
+  2 hours 0 minutes.
+- ``xdrc-5``: flat mode in tiles of 500 um with 25 um borders (KLayout's ``tiles`` and ``tile_borders``, two more
+  lines in the copy), eight threads on cores 6 to 13, latch-up rules on. Tiling is not one of the kit's run
+  modes; the borders cover the latch-up rules' 20 um, and whether any rule reaches further was not looked at.
+  Tiles spread each operation over the threads, and the operation that held ``xdrc-2`` and ``xdrc-4`` took
+  minutes. The derived layers were done between 1 hour 40 minutes and 2 hours 4 minutes in, and by 2 hours
+  36 minutes 231 rules had ended, at up to 37.5 GB. The run was then stopped to end the session, as the
+  latch-up rules began (LU.a grows ties by 20 um in 200 steps; the 29-step grow took about 50 minutes in this
+  mode). 230 of the 231 rules gave 0 items. Rule pSD.d (min. pSD space to unrelated N+Activ in PWell = 0.18
+  um; it is in the extra rules only, not in the main deck that sign-off runs) gave 337 items. The deck writes
+  its report only at its end, so the items are not located and their cause is not known: they may lie in the
+  SRAM macros (which sign-off's DRC takes as black boxes but which the GDS carries), in standard-cell
+  abutments, or come from the tiling. A rough hand-written form of the rule, run on the kit's three SRAM
+  macros alone, gave 0 items, and on the kit's standard cells one by one gave items in 20 cells (fill and tie
+  cells and scan flops among them); that form is not the deck's (it leaves out the deck's handling of
+  touching edges and a cell's surroundings), so neither count decides anything, and it was not kept.
+- Not run: the rules after MIM.h (the latch-up rules and the metal slit rules among them). The extra rules
+  stay open on this block: pSD.d's 337 items are a finding to locate, and the rest of the deck has not run.

@@ -77,6 +77,10 @@ surv-2  901ef99      survivor 4 probe    --             --               --     
 ci-12   7a93bdb      CI command          --             --               --      --          --     passed, 864 s
 mut-12  ab8cf3c      mutants only        --             --               --      --          --     25 of 30 caught
 ci-13   e963cc2      CI command          --             --               --      --          --     passed, 772 s
+xdrc-2  d81d10d      kit extra rules     --             --               --      --          --     stopped unfinished
+xdrc-3  d81d10d      kit extra, flat     --             --               --      --          --     stopped unfinished
+xdrc-4  d81d10d      kit extra, no LU    --             --               --      --          --     stopped unfinished
+xdrc-5  d81d10d      kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -200,6 +204,9 @@ ci-13   e963cc2      CI command          --             --               --     
 - mut-12: the mutant check alone, a fifth retry of the tool item with sign-off 1.6d: the same draw, survivors
   and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 - ci-13: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``e963cc2``.
+- xdrc-2 to xdrc-5: the kit's extra rules on base-7's GDS again, with every layer operation logged: deep mode
+  (xdrc-2), flat (xdrc-3), deep without the latch-up rules (xdrc-4) and flat in 500 um tiles on eight threads
+  (xdrc-5); xdrc-2 to xdrc-4 stopped inside the derived layers, and xdrc-5 ended 231 of the 272 rules before it was stopped, with 337 items of rule pSD.d and none of the others. Record in *Kit decks that sign-off leaves out*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

@@ -130,8 +130,11 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   fills the block's area (*Copper-DME integration notes*, *Fill and density*); the block's timing figures
   carry no fill.
 - Not run: the inside of the SRAM macros, which DRC and LVS take as the kit's black boxes. Not finished: the
-  kit's extra DRC rules, run apart on the base's GDS (run xdrc-1), had not ended their first rule after 3 hours
-  49 minutes and were stopped (record *Kit decks that sign-off leaves out*).
+  kit's extra DRC rules, run apart on the base's GDS. In 500 um tiles (run xdrc-5) 231 of its 272 rules ended
+  in 2 hours 36 minutes: 230 with no item, and pSD.d (pSD space to unrelated N+ active in PWell, a rule only
+  in the extra deck) with 337 items, not yet located and of unknown cause; the latch-up and metal slit rules
+  did not run. In the kit's own modes (runs xdrc-1 to xdrc-4) the deck did not get past its derived layers in
+  up to 4 hours (record *Kit decks that sign-off leaves out*).
 
 ## Building
 
