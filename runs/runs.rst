@@ -81,6 +81,7 @@ xdrc-2  d81d10d      kit extra rules     --             --               --     
 xdrc-3  d81d10d      kit extra, flat     --             --               --      --          --     stopped unfinished
 xdrc-4  d81d10d      kit extra, no LU    --             --               --      --          --     stopped unfinished
 xdrc-5  d81d10d      kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
+mut-13  5c7a1d6      mutants only        --             --               --      --          --     25 of 30 caught
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -207,6 +208,8 @@ xdrc-5  d81d10d      kit extra, tiled    --             --               --     
 - xdrc-2 to xdrc-5: the kit's extra rules on base-7's GDS again, with every layer operation logged: deep mode
   (xdrc-2), flat (xdrc-3), deep without the latch-up rules (xdrc-4) and flat in 500 um tiles on eight threads
   (xdrc-5); xdrc-2 to xdrc-4 stopped inside the derived layers, and xdrc-5 ended 231 of the 272 rules before it was stopped, with 337 items of rule pSD.d and none of the others. Record in *Kit decks that sign-off leaves out*.
+- mut-13: the mutant check alone, a sixth retry of the tool item with sign-off 1.6d: the same draw, survivors
+  and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
