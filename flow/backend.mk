@@ -1,7 +1,8 @@
 # Back end after placement: clock trees, routing, final views and the project's own checks of the layout.
 # Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
 
-.PHONY: cts route finish handoff check-clocks check-reset-arcs scan-sim xcheck kit-decks kit-density kit-extra kit-antenna
+.PHONY: cts route finish handoff check-clocks check-reset-arcs scan-sim xcheck kit-decks kit-density kit-extra kit-antenna \
+  kit-extra-rules
 
 # Layout runs keep to one set of cores, so that their times compare between runs.
 LAYOUT_CPUS ?= 7-14
@@ -164,5 +165,25 @@ kit-antenna: $(KIT_DECKS_GDS_DEP)
 	  -rd report=$(abspath $(KIT_DECKS))/antenna.lyrdb -rd log=$(abspath $(KIT_DECKS))/antenna.log \
 	  > $(KIT_DECKS)/antenna.out 2>&1 || { tail -20 $(KIT_DECKS)/antenna.out; exit 1; }
 	python3 scripts/drc_summary.py $(KIT_DECKS)/antenna.lyrdb
+
+# Named rules of the extra deck, run alone: scripts/kit_rule_slice.py writes a copy of the kit's deck that derives
+# only the layers those rules need. KIT_TILE, in um, runs the copy flat in tiles of that size with 25 um borders,
+# for rules whose derived layers take hours in the kit's deep mode; tiles can add items at their boundaries.
+# KIT_RULES_NAME names the report, so that several groups can run side by side.
+KIT_RULES ?=
+KIT_RULES_NAME ?= rules
+KIT_TILE ?=
+KIT_RULES_DECK = $(KIT_DECKS)/extra_$(KIT_RULES_NAME).drc
+kit-extra-rules: $(KIT_DECKS_GDS_DEP)
+	@test -n "$(KIT_RULES)" || { echo "kit-extra-rules: name the rules in KIT_RULES"; exit 2; }
+	@mkdir -p $(KIT_DECKS)
+	python3 scripts/kit_rule_slice.py $(KIT_DRC)/rule_decks/sg13g2_maximal.drc $(KIT_RULES_DECK) $(KIT_RULES)
+	$(if $(KIT_TILE),sed -i 's/^setup_run_mode(\$$run_mode)$$/&\ntiles($(KIT_TILE).um)\ntile_borders(25.um)/' $(KIT_RULES_DECK) \
+	  && grep -q '^tiles($(KIT_TILE).um)$$' $(KIT_RULES_DECK))
+	$(PINNED) klayout -b -r $(KIT_RULES_DECK) $(if $(KIT_TILE),$(subst run_mode=deep,run_mode=flat,$(KIT_DRC_SWITCHES)),$(KIT_DRC_SWITCHES)) \
+	  -rd threads=4 -rd density=false -rd tables=sg13g2_maximal \
+	  -rd report=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).lyrdb -rd log=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).log \
+	  > $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out 2>&1 || { tail -20 $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out; exit 1; }
+	python3 scripts/drc_summary.py --rules "$(KIT_RULES)" $(KIT_DECKS)/extra_$(KIT_RULES_NAME).lyrdb
 
 kit-decks: kit-density kit-extra kit-antenna

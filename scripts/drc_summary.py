@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Counts the items of KLayout DRC report databases (.lyrdb) by rule.
 
-Usage: drc_summary.py REPORT.lyrdb [REPORT.lyrdb ...]
+Usage: drc_summary.py [--rules "RULE RULE ..."] REPORT.lyrdb [REPORT.lyrdb ...]
 
 Prints one line per rule with items, then a total per report. Exits 0 when every
 report was read and holds no item, 1 when any report holds an item, and 2 when a
 report is missing, empty or cannot be parsed (a report that cannot be read is
 never taken as clean). The deck must also have written its categories: a report
-with no category at all is taken as unread.
+with no category at all is taken as unread. With --rules, each named rule must be
+among every report's categories, or the report is taken as unread.
 """
 
 import sys
@@ -54,9 +55,20 @@ def main(argv):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     status = 0
-    for path in argv[1:]:
+    args = argv[1:]
+    expected = []
+    if args and args[0] == "--rules":
+        if len(args) < 3 or not args[1].split():
+            print(__doc__.strip(), file=sys.stderr)
+            return 2
+        expected = args[1].split()
+        args = args[2:]
+    for path in args:
         try:
             names, counts = summarize(path)
+            unread = [rule for rule in expected if rule not in names]
+            if unread:
+                raise ValueError(f"{path}: rules not reported: {' '.join(unread)}")
         except ValueError as err:
             print(f"ERROR {err}")
             status = 2
