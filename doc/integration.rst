@@ -337,8 +337,8 @@ feed points listed under Power.
 What was not checked on the views: the timing models were not compared
 against flat timing of the block inside a top, the LEF abstract was not
 checked against the GDS beyond sign-off's own LVS of the block, and the
-kit's extra DRC rules were not run to their end: in 500 um tiles (run
-``xdrc-5``) 231 of 272 rules ended, 230 without an item and pSD.d with 337
-items that are not yet located; the latch-up and metal slit rules did not
-run, and in the kit's own modes the deck did not get past its derived layers
-(runs ``xdrc-1`` to ``xdrc-4``).
+kit's extra DRC rules were run apart from sign-off, by name, on the base's
+GDS. All 272 gave no item: 267 in the kit's deep mode (run ``xdrc-6``) and
+the five latch-up rules in 500 um tiles (run ``lu-1``), and again in 400 um tiles
+(run ``lu-2``). LU.a, LU.c and LU.d1 gave no item in deep mode too (run
+``lu-3``); LU.c1 and LU.d ran in tiles only.

@@ -1,5 +1,5 @@
-Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-5)
-=========================================================================
+Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-6, psd-1, psd-2, lu-1 to lu-4)
+=====================================================================================================
 
 Sign-off's DRC runs the kit's main, back-end and well decks on the block's GDS; it leaves out the kit's density
 rules and, as its release does over 10,000 cells, the kit's extra rules. Its antenna check counts a diode that
@@ -7,7 +7,8 @@ only a higher metal joins. These runs put those three decks to the base of run `
 ``d81d10d``, byte-equal to the release's). ``make kit-density``, ``make kit-extra`` and ``make kit-antenna`` in
 ``flow/backend.mk`` repeat them (the first and last were run through make; ``kit-extra`` was not, and its deck
 never ended by hand either), and ``scripts/drc_summary.py`` counts each report's items by rule; it exits 1 on
-any item and 2 on a report that is missing or that it cannot read.
+any item and 2 on a report that is missing or that it cannot read. The extra rules were finally run by name
+(``make kit-extra-rules``, last section): all 272 rules ended with no item.
 
 Density (run ``dens-2``)
 ------------------------
@@ -109,4 +110,73 @@ printed no rule line. The logs show where the time goes:
   cells and scan flops among them); that form is not the deck's (it leaves out the deck's handling of
   touching edges and a cell's surroundings), so neither count decides anything, and it was not kept.
 - Not run: the rules after MIM.h (the latch-up rules and the metal slit rules among them). The extra rules
-  stay open on this block: pSD.d's 337 items are a finding to locate, and the rest of the deck has not run.
+  stayed open on this block: pSD.d's 337 items were a finding to locate, and the rest of the deck had not run.
+  The next section runs them.
+
+The extra rules by name (runs ``psd-1``, ``psd-2``, ``xdrc-6``, ``lu-1`` to ``lu-4``)
+---------------------------------------------------------------------------------------
+
+Every rule of the deck reads only some of its derived layers, and just two of the 272 rules need the layers
+that held the kit's deep mode for hours: LU.c1 reads ``Abut_PWell_Tie_NAct`` and LU.d reads ``size_Cont``.
+``scripts/kit_rule_slice.py`` writes a copy of the kit's deck, at run time into the build folder, that keeps the
+deck's set-up and layer definitions, the derived layers that the named rules read (directly or through other
+derived layers, in the deck's order), the rules' blocks and the closing lines. No kept line is changed, so each
+rule computes what it computes in the whole deck under the same switches, and a rule inside ``if
+$latchUpRules`` is kept as with the switch on (its default). The script fails on a rule name that the deck does
+not have and on any deck line that it cannot place. ``make kit-extra-rules KIT_RULES="..."`` runs such a copy
+with the switches of ``make kit-extra`` and every layer operation logged; ``KIT_TILE`` runs it flat in tiles
+with 25 um borders. ``scripts/drc_summary.py --rules`` fails when a named rule is missing from the report (seen
+to fail on the pSD.d report with LU.a named, exit 2). All runs are on the same GDS (SHA-1 ``eb12d09e``, built at
+``d81d10d``).
+
+pSD.d first, in two hand-made copies that kept the same six derived layers as the script's copy (one line in
+another order) and the deck's logging:
+
+- ``psd-1``: deep mode, four threads, 20 minutes. 0 items. The rule's separation check finds 459,822 edge
+  pairs, all at distance 0 (pSD edges that coincide with N+ active in PWell, which the rule exempts), and
+  none at a distance above 0.
+- ``psd-2``: flat in 500 um tiles with 25 um borders, as in ``xdrc-5``, four threads, 14 minutes. 337 items,
+  as in ``xdrc-5``. The tile grid is centred on the 2,394.24 x 2,003.40 um outline, so its vertical
+  boundaries lie at x = 447.12, 947.12, 1,447.12 and 1,947.12 um. Every one of the 337 items lies within
+  0.16 um of one of them (298 within 0.04 um), and none elsewhere. All 337 come from the deck's own
+  handling of touching edges and corners (the plain separation check again finds nothing above distance 0),
+  which suggests that clipping at a tile boundary makes corners meet where the whole shapes only abut.
+
+So the 337 items of ``xdrc-5`` come from the tiles and not from the layout. Then the whole deck, by name:
+
+- ``xdrc-6``: ``make kit-extra-rules`` at ``dd1573b`` with every rule but the five latch-up rules (267
+  rules, 413 of the 475 derived layers), deep mode, eight threads on cores 7 to 14. It ended in 103 minutes at
+  up to 6.2 GB and exited 0::
+
+    build/copper_dme/kit_decks/extra_deep.lyrdb: 267 rules, 0 items
+    DRC SUMMARY PASS
+
+  pSD.d gave 0 items here too, and so did the metal slit rules, which no run had reached.
+- ``lu-1``: the five latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1; 80 derived layers) flat in 500 um tiles,
+  seven threads on cores 0 to 6. Its copy was written by the script before ``dd1573b`` and is byte-equal to
+  the one that ``make kit-extra-rules KIT_TILE=500`` writes at ``dd1573b``. It ended in 101 minutes at up to
+  8.0 GB with 5 rules and 0 items. The borders (25 um) cover LU.a's 20 um grow and the 6 um grows of the
+  others.
+- ``lu-2``: the same five rules through ``make kit-extra-rules KIT_TILE=400`` at ``dd1573b``, so that every
+  tile boundary moves, seven threads on cores 0 to 6. It ended in 115 minutes at up to 7.9 GB and exited 0::
+
+    build/copper_dme/kit_decks/extra_lu400.lyrdb: 5 rules, 0 items
+    DRC SUMMARY PASS
+
+- ``lu-3``: LU.a, LU.c and LU.d1 (76 derived layers, none of the two slow ones) through ``make
+  kit-extra-rules`` in deep mode, four threads on cores 7 to 10. It ended in 159 minutes at up to 5.7 GB and exited 0::
+
+    build/copper_dme/kit_decks/extra_lu3.lyrdb: 3 rules, 0 items
+    DRC SUMMARY PASS
+
+- ``lu-4``: LU.c1 and LU.d (17 derived layers) through ``make kit-extra-rules`` in deep mode, four threads on cores 11 to 14. The 29-step grow
+  of ``size_Cont`` took 52 minutes, and the run then reached ``Abut_PWell_Tie_NAct`` at 59 minutes and
+  stayed in that one operation, on one core at 5.3 GB, as ``xdrc-2`` and ``xdrc-4`` did. It was stopped
+  at 2 hours 45 minutes (1 hour 46 minutes in that operation), unfinished, to end the session.
+
+All 272 rules of the kit's extra deck have now run on the base's GDS with no item, the SRAM macros' insides
+included, which sign-off's DRC takes as black boxes. 267 ran in the kit's deep mode. Of the five latch-up
+rules, LU.a, LU.c and LU.d1 also ran in deep mode. LU.c1 and LU.d ran only in tiles, in two grids whose
+boundaries differ (``lu-1``, ``lu-2``), and in deep mode they stay unfinished. The extra rules run apart from
+sign-off and from ``make signoff``, so a change to the layout needs them run again by hand.
+

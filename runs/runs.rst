@@ -82,6 +82,14 @@ xdrc-3  d81d10d      kit extra, flat     --             --               --     
 xdrc-4  d81d10d      kit extra, no LU    --             --               --      --          --     stopped unfinished
 xdrc-5  d81d10d      kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
 mut-13  5c7a1d6      mutants only        --             --               --      --          --     25 of 30 caught
+psd-1   d81d10d      pSD.d alone, deep   --             --               --      --          --     0 items
+psd-2   d81d10d      pSD.d alone, tiled  --             --               --      --          --     337, at tile edges
+xdrc-6  dd1573b      kit extra, by name  --             --               --      --          --     267 rules, 0 items
+lu-1    dd1573b      latch-up, tiles     --             --               --      --          --     5 rules, 0 items
+lu-2    dd1573b      latch-up, tiles     --             --               --      --          --     5 rules, 0 items
+lu-3    dd1573b      latch-up, deep      --             --               --      --          --     3 rules, 0 items
+lu-4    dd1573b      latch-up, deep      --             --               --      --          --     stopped unfinished
+ci-14   dd1573b      CI command          --             --               --      --          --     passed, 896 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -210,6 +218,19 @@ mut-13  5c7a1d6      mutants only        --             --               --     
   (xdrc-5); xdrc-2 to xdrc-4 stopped inside the derived layers, and xdrc-5 ended 231 of the 272 rules before it was stopped, with 337 items of rule pSD.d and none of the others. Record in *Kit decks that sign-off leaves out*.
 - mut-13: the mutant check alone, a sixth retry of the tool item with sign-off 1.6d: the same draw, survivors
   and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- psd-1, psd-2: rule pSD.d of the kit's extra deck alone on base-7's GDS, from a copy that keeps only the six
+  derived layers it reads, in deep mode (0 items) and in 500 um tiles (337 items, every one within 0.16 um of a
+  vertical tile boundary). Record in *Kit decks that sign-off leaves out*.
+- xdrc-6: ``make kit-extra-rules`` with the 267 rules other than the latch-up rules, deep mode, eight threads,
+  103 minutes; exit 0, no item. Record in *Kit decks that sign-off leaves out*.
+- lu-1: the five latch-up rules in 500 um tiles from a copy byte-equal to what ``make kit-extra-rules
+  KIT_TILE=500`` writes at ``dd1573b``, seven threads, 101 minutes; no item.
+- lu-2: the five latch-up rules through ``make kit-extra-rules KIT_TILE=400``, seven threads, 115 minutes; no
+  item.
+- lu-3: LU.a, LU.c and LU.d1 through ``make kit-extra-rules`` in deep mode, four threads, 159 minutes; no item.
+- lu-4: LU.c1 and LU.d in deep mode; held in the derived layer ``Abut_PWell_Tie_NAct`` and stopped at 2 hours
+  45 minutes.
+- ci-14: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``dd1573b``, pinned to cores 0 to 6.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
