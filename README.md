@@ -22,8 +22,7 @@ Release 1.0 is the commit that carries this README. Its base layout is built fro
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
 the later commits change the documents, the sign-off records and the pending list, and add scripts and make
 targets that measure the built layout (the band density map, the kit decks, the extra rules by name and the
-reset-arc check); none
-changes a layout input.
+reset-arc check); none changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
 passed in a fresh clone at `dd1573b` in 15 minutes (run ci-14); the commits after it change only documents and
 run records.
