@@ -169,20 +169,24 @@ kit-antenna: $(KIT_DECKS_GDS_DEP)
 # Named rules of the extra deck, run alone: scripts/kit_rule_slice.py writes a copy of the kit's deck that derives
 # only the layers those rules need. KIT_TILE, in um, runs the copy flat in tiles of that size with 25 um borders,
 # for rules whose derived layers take hours in the kit's deep mode; tiles can add items at their boundaries.
+# KIT_MODE names the kit's run mode (deep or flat); it is flat when KIT_TILE is set, deep otherwise.
 # KIT_RULES_NAME names the report, so that several groups can run side by side. Every layer operation is logged
 # with its time and memory, since a run can take hours.
 KIT_RULES ?=
 KIT_RULES_NAME ?= rules
 KIT_TILE ?=
 KIT_THREADS ?= 4
+KIT_MODE ?= $(if $(KIT_TILE),flat,deep)
 KIT_RULES_DECK = $(KIT_DECKS)/extra_$(KIT_RULES_NAME).drc
 kit-extra-rules: $(KIT_DECKS_GDS_DEP)
 	@test -n "$(KIT_RULES)" || { echo "kit-extra-rules: name the rules in KIT_RULES"; exit 2; }
+	@case "$(KIT_MODE)" in deep|flat) ;; *) echo "kit-extra-rules: KIT_MODE is deep or flat"; exit 2;; esac
+	@test -z "$(KIT_TILE)" -o "$(KIT_MODE)" = flat || { echo "kit-extra-rules: tiles run in flat mode"; exit 2; }
 	@mkdir -p $(KIT_DECKS)
 	python3 scripts/kit_rule_slice.py $(KIT_DRC)/rule_decks/sg13g2_maximal.drc $(KIT_RULES_DECK) $(KIT_RULES)
 	sed -i 's/^setup_run_mode(\$$run_mode)$$/&\n$$stdout.sync = true\nverbose(true)$(if $(KIT_TILE),\ntiles($(KIT_TILE).um)\ntile_borders(25.um))/' \
 	  $(KIT_RULES_DECK) && grep -q '^verbose(true)$$' $(KIT_RULES_DECK)
-	$(PINNED) klayout -b -r $(KIT_RULES_DECK) $(if $(KIT_TILE),$(subst run_mode=deep,run_mode=flat,$(KIT_DRC_SWITCHES)),$(KIT_DRC_SWITCHES)) \
+	$(PINNED) klayout -b -r $(KIT_RULES_DECK) $(subst run_mode=deep,run_mode=$(KIT_MODE),$(KIT_DRC_SWITCHES)) \
 	  -rd threads=$(KIT_THREADS) -rd density=false -rd tables=sg13g2_maximal \
 	  -rd report=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).lyrdb -rd log=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).log \
 	  > $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out 2>&1 || { tail -20 $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out; exit 1; }
