@@ -82,6 +82,7 @@ xdrc-3  d81d10d      kit extra, flat     --             --               --     
 xdrc-4  d81d10d      kit extra, no LU    --             --               --      --          --     stopped unfinished
 xdrc-5  d81d10d      kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
 mut-13  5c7a1d6      mutants only        --             --               --      --          --     25 of 30 caught
+mut-14  e9dfdad      mutants only        --             --               --      --          --     25 of 30 caught
 psd-1   d81d10d      pSD.d alone, deep   --             --               --      --          --     0 items
 psd-2   d81d10d      pSD.d alone, tiled  --             --               --      --          --     337, at tile edges
 xdrc-6  dd1573b      kit extra, by name  --             --               --      --          --     267 rules, 0 items
@@ -218,6 +219,8 @@ ci-14   dd1573b      CI command          --             --               --     
   (xdrc-5); xdrc-2 to xdrc-4 stopped inside the derived layers, and xdrc-5 ended 231 of the 272 rules before it was stopped, with 337 items of rule pSD.d and none of the others. Record in *Kit decks that sign-off leaves out*.
 - mut-13: the mutant check alone, a sixth retry of the tool item with sign-off 1.6d: the same draw, survivors
   and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- mut-14: the mutant check alone, a seventh retry of the tool item with sign-off 1.6d: the same draw,
+  survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 - psd-1, psd-2: rule pSD.d of the kit's extra deck alone on base-7's GDS, from a copy that keeps only the six
   derived layers it reads, in deep mode (0 items) and in 500 um tiles (337 items, every one within 0.16 um of a
   vertical tile boundary). Record in *Kit decks that sign-off leaves out*.
