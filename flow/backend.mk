@@ -2,6 +2,7 @@
 # Included by the Makefile after its placement stages; uses their stamps, environment and layout command.
 
 .PHONY: cts route finish handoff check-clocks check-reset-arcs scan-sim xcheck kit-decks kit-density kit-extra kit-antenna \
+  kit-macros kit-macros-drc kit-macros-lvs \
   kit-extra-rules
 
 # Layout runs keep to one set of cores, so that their times compare between runs.
@@ -191,5 +192,40 @@ kit-extra-rules: $(KIT_DECKS_GDS_DEP)
 	  -rd report=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).lyrdb -rd log=$(abspath $(KIT_DECKS))/extra_$(KIT_RULES_NAME).log \
 	  > $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out 2>&1 || { tail -20 $(KIT_DECKS)/extra_$(KIT_RULES_NAME).out; exit 1; }
 	python3 scripts/drc_summary.py --rules "$(KIT_RULES)" $(KIT_DECKS)/extra_$(KIT_RULES_NAME).lyrdb
+
+# The kit's SRAM macros alone. Sign-off takes them as the kit's black boxes (their pins, and spacing and shorts to
+# their metal), and the extra rules above read them inside the block's GDS. These run the kit's main DRC rules
+# (density aside) and its LVS on each macro's own GDS from the kit, against the kit's netlist of the macro. The
+# kit's netlists name their Metal1 resistor marker lvsres, where the kit's LVS extracts res_metal1; the LVS
+# compares a copy with that one device name changed. scripts/lvs_summary.py lists every circuit that did not match
+# and fails on one, or on a database that is missing or holds no comparison (a run stopped by the time-out).
+KIT_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LVS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs
+KIT_MACRO_DIR = $(BUILD)/kit_macros
+KIT_MACRO_TIMEOUT ?= 14400
+KIT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+kit-macros: kit-macros-drc kit-macros-lvs
+
+kit-macros-drc: $(addprefix kit-macro-drc-,$(KIT_MACROS))
+	python3 scripts/drc_summary.py $(foreach m,$(KIT_MACROS),$(KIT_MACRO_DIR)/drc_$(m)/$(m)_$(m)_main.lyrdb)
+
+kit-macros-lvs: $(addprefix kit-macro-lvs-,$(KIT_MACROS))
+	$(KIT_PYTHON) scripts/lvs_summary.py $(foreach m,$(KIT_MACROS),$(KIT_MACRO_DIR)/lvs_$(m)/$(m).lvsdb)
+
+kit-macro-drc-%:
+	@rm -rf $(KIT_MACRO_DIR)/drc_$* && mkdir -p $(KIT_MACRO_DIR)
+	$(PINNED) timeout -k 30 -s KILL $(KIT_MACRO_TIMEOUT) python3 $(KIT_DRC)/run_drc.py --path=$(KIT_SRAM)/gds/$*.gds \
+	  --topcell=$* --run_dir=$(KIT_MACRO_DIR)/drc_$* --disable_extra_rules --no_density \
+	  > $(KIT_MACRO_DIR)/drc_$*.out 2>&1 || true
+
+kit-macro-lvs-%:
+	@rm -rf $(KIT_MACRO_DIR)/lvs_$* && mkdir -p $(KIT_MACRO_DIR)
+	sed -E 's/^(R[^ ]* +[^ ]+ +[^ ]+) +lvsres /\1 res_metal1 /' $(KIT_SRAM)/cdl/$*.cdl > $(KIT_MACRO_DIR)/$*.cdl
+	@! grep -qi ' lvsres ' $(KIT_MACRO_DIR)/$*.cdl || { echo "kit-macros: an lvsres device is left in $*.cdl"; exit 2; }
+	$(PINNED) timeout -k 30 -s KILL $(KIT_MACRO_TIMEOUT) python3 $(KIT_LVS)/run_lvs.py --layout=$(KIT_SRAM)/gds/$*.gds \
+	  --netlist=$(abspath $(KIT_MACRO_DIR))/$*.cdl --topcell=$* --run_dir=$(KIT_MACRO_DIR)/lvs_$* --run_mode=deep \
+	  > $(KIT_MACRO_DIR)/lvs_$*.out 2>&1 || true
 
 kit-decks: kit-density kit-extra kit-antenna
