@@ -340,5 +340,10 @@ checked against the GDS beyond sign-off's own LVS of the block, and the
 kit's extra DRC rules were run apart from sign-off, by name, on the base's
 GDS. All 272 gave no item: 267 in the kit's deep mode (run ``xdrc-6``) and
 the five latch-up rules in 500 um tiles (run ``lu-1``), and again in 400 um tiles
-(run ``lu-2``). LU.a, LU.c and LU.d1 gave no item in deep mode too (run
-``lu-3``); LU.c1 and LU.d ran in tiles only.
+(run ``lu-2``). LU.a, LU.c and LU.d1 (run ``lu-3``), LU.d (run ``lu-5``) and
+LU.c1 (run ``lu-6``) gave no item in deep mode too, so all 272 ran in deep
+mode. Inside the SRAM
+macros, which sign-off takes as the kit's black boxes, the kit's main DRC
+rules on each macro alone give 8 off-grid items on a Metal1 label box of one
+kit cell (run ``mac-1``), and the kit's LVS of the macros gave no verdict
+(run ``mac-2``).

@@ -1,5 +1,5 @@
-Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-6, psd-1, psd-2, lu-1 to lu-4)
-=====================================================================================================
+Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-6, psd-1, psd-2, lu-1 to lu-7, mac-1, mac-2)
+===================================================================================================================
 
 Sign-off's DRC runs the kit's main, back-end and well decks on the block's GDS; it leaves out the kit's density
 rules and, as its release does over 10,000 cells, the kit's extra rules. Its antenna check counts a diode that
@@ -113,7 +113,7 @@ printed no rule line. The logs show where the time goes:
   stayed open on this block: pSD.d's 337 items were a finding to locate, and the rest of the deck had not run.
   The next section runs them.
 
-The extra rules by name (runs ``psd-1``, ``psd-2``, ``xdrc-6``, ``lu-1`` to ``lu-4``)
+The extra rules by name (runs ``psd-1``, ``psd-2``, ``xdrc-6``, ``lu-1`` to ``lu-7``)
 ---------------------------------------------------------------------------------------
 
 Every rule of the deck reads only some of its derived layers, and just two of the 272 rules need the layers
@@ -174,9 +174,99 @@ So the 337 items of ``xdrc-5`` come from the tiles and not from the layout. Then
   stayed in that one operation, on one core at 5.3 GB, as ``xdrc-2`` and ``xdrc-4`` did. It was stopped
   at 2 hours 45 minutes (1 hour 46 minutes in that operation), unfinished, to end the session.
 
-All 272 rules of the kit's extra deck have now run on the base's GDS with no item, the SRAM macros' insides
-included, which sign-off's DRC takes as black boxes. 267 ran in the kit's deep mode. Of the five latch-up
-rules, LU.a, LU.c and LU.d1 also ran in deep mode. LU.c1 and LU.d ran only in tiles, in two grids whose
-boundaries differ (``lu-1``, ``lu-2``), and in deep mode they stay unfinished. The extra rules run apart from
-sign-off and from ``make signoff``, so a change to the layout needs them run again by hand.
+The two rules were then run apart in deep mode, so that LU.d would not wait behind LU.c1's operation, and
+both together flat on the whole layout, with neither tiles nor hierarchy. ``make kit-extra-rules`` takes
+``KIT_MODE`` (deep or flat) from ``8dae3c3`` on. The three runs started together at ``8dae3c3``, on the same
+GDS:
+
+- ``lu-5``: LU.d alone (8 derived layers) in deep mode, three threads on cores 7 to 9. The grow of
+  ``size_Cont`` took most of the run; it ended in 58 minutes at up to 4.8 GB and exited 0::
+
+    build/copper_dme/kit_decks/extra_lu5.lyrdb: 1 rules, 0 items
+    DRC SUMMARY PASS
+
+- ``lu-6``: LU.c1 alone (15 derived layers) in deep mode, three threads on cores 10 to 12. It reached
+  ``Abut_PWell_Tie_NAct`` after 6 minutes and stayed in that one operation for about three hours, on one core
+  at up to 3.5 GB; then the rule ended. The run took 186 minutes and exited 0::
+
+    build/copper_dme/kit_decks/extra_lu6.lyrdb: 1 rules, 0 items
+    DRC SUMMARY PASS
+
+- ``lu-7``: LU.c1 and LU.d (17 derived layers) through ``make kit-extra-rules KIT_MODE=flat``, flat on the
+  whole layout with no tiles, two threads on cores 13 and 14. It reached the same operation after 85 minutes
+  and stayed in it, on one core at 4.7 GB, until it was stopped at 4 hours 35 minutes (3 hours 10 minutes in
+  that operation), unfinished, once ``lu-5`` and ``lu-6`` had ended.
+
+The operation is the kit's ``ext_interacting``: the N+ active that touches or overlaps one of the 491
+abutted substrate ties that the deck derives. In deep mode it needs about three hours on one core, which
+``lu-4`` (stopped after 1 hour 46 minutes in it) did not get.
+
+All 272 rules of the kit's extra deck have now run on the base's GDS in the kit's deep mode with no item, the
+SRAM macros' insides included, which sign-off's DRC takes as black boxes: 267 in ``xdrc-6``, LU.a, LU.c and
+LU.d1 in ``lu-3``, LU.d in ``lu-5`` and LU.c1 in ``lu-6``. The five latch-up rules also gave no item in two
+tile grids (``lu-1``, ``lu-2``). The extra rules run apart from sign-off and from ``make signoff``, so a change
+to the layout needs them run again by hand.
+
+The SRAM macros alone (runs ``mac-1``, ``mac-2``)
+-------------------------------------------------
+
+Sign-off takes the kit's SRAM macros as black boxes: it compares their pins and checks spacing and shorts to
+their metal, but runs neither the kit's main DRC rules nor LVS inside them. ``make kit-macros`` (from
+``a2c5640``) runs both on each macro's own GDS from the kit, which the block's GDS copies unchanged: the kit's
+DRC runner with its main rules (no density, no extra rules, which ``xdrc-6`` ran inside the block's GDS), and
+the kit's LVS runner in deep mode against the kit's netlist of the macro. The kit's netlists name their Metal1
+resistor markers ``lvsres``, where the kit's LVS extracts ``res_metal1``; a copy of each netlist with that one
+device name changed is written into the build folder and compared. ``scripts/lvs_summary.py`` reads each LVS
+database, lists every circuit that did not match with its nets, devices and pins, and exits 1 on any; it
+exits 2 on a database that is missing or holds no comparison, as a run stopped by the time-out leaves it. It
+was seen to fail on the first probe's database, which compared the kit's netlist unchanged (exit 1, the
+delay cell ``RSC_IHPSG13_CDLYX1_DUMMY`` not matched: its resistor is ``res_metal1`` on one side and
+``lvsres`` on the other), and on a missing and a malformed database (exit 2).
+
+- ``mac-1``: ``make -j3 kit-macros-drc`` at ``a2c5640``, cores 1 to 6, 76 seconds. Each macro gives the same
+  8 items of one rule::
+
+    ..._256x32_c2_bm_bist_main.lyrdb: metal1_pin_Offgrid: 8   (590 rules, 8 items)
+    ..._256x48_c2_bm_bist_main.lyrdb: metal1_pin_Offgrid: 8   (590 rules, 8 items)
+    ..._256x64_c2_bm_bist_main.lyrdb: metal1_pin_Offgrid: 8   (590 rules, 8 items)
+    DRC SUMMARY FAIL
+
+  All 8 are the corners of one Metal1 pin box, (0.001, 3.9) to (0.601, 4.5) um, labelled ``VDD!``, in the
+  kit's bit-line driver cell ``RM_IHPSG13_1P_BLDRV``, placed twice (once mirrored) in each macro: the box is
+  1 nm off the 5 nm grid. The pin purpose is a label layer and makes no mask, and every other rule of the
+  main deck, the off-grid and angle rules on the drawn layers included, gives no item. The kit's macro is
+  used as the kit ships it, so the items stay, listed.
+- ``mac-2``: ``make -j3 kit-macros-lvs KIT_MACRO_TIMEOUT=13500`` at ``a2c5640``, cores 1 to 6. The 256x64
+  macro ended in 97 seconds with one leaf cell not matched::
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist / RM_IHPSG13_1P_256X64_C2_BM_BIST: Skipped
+    RSC_IHPSG13_WLDRVX8 / RSC_IHPSG13_WLDRVX8: NoMatch: nets 4 (-/VSS, $3/A, $4/NET6, $5/Z);
+      devices 2 (-/N1, -/N0); pins 2 (-/VSS, $2/-)
+    26 circuit pairs, 2 not matched
+    LVS SUMMARY FAIL
+
+  The layout's word-line driver cell holds only its two PMOS devices: its two NMOS devices (1.8 and 1.41 um
+  wide) are extracted above it, in the macro's top circuit (the layout's intermediate cells, whose names
+  differ from the netlist's, are flattened into it), which holds 128 NMOS devices 1.8 um wide, one for each
+  of the 128 placed drivers. A device is formed in the lowest cell that holds all the shapes that recognise
+  it, so one of those shapes lies outside the driver cell; which one was not traced. The cell's own compare
+  fails for that, and the macro's
+  top circuit is then skipped, not compared: this run gives no verdict on the macro's connections. The 256x32
+  and 256x48 runs passed extraction in under a minute and stayed in the comparison, each on one core at under
+  1 GB, until they were stopped at 3 hours 13 minutes, unfinished; the summary then fails on their missing
+  databases::
+
+    lvs_summary: .../RM_IHPSG13_1P_256x32_c2_bm_bist.lvsdb: missing or empty
+    lvs_summary: .../RM_IHPSG13_1P_256x48_c2_bm_bist.lvsdb: missing or empty
+    ...
+    LVS SUMMARY UNREAD
+
+  In the 256x64 macro's database most devices sit flat in the top circuit (among them 66,048 NMOS devices
+  0.3 um wide and 32,768 PMOS devices 0.15 um wide), since the layout's array cells and the netlist's
+  subcircuits carry different names and are not paired; a comparison of that size with the symmetry of an
+  array is what the two stopped runs were doing. In the first probe of the 256x32 macro, with the kit's
+  netlist unchanged, every leaf cell but the delay cell matched.
+
+So the macros' insides are checked by the kit's extra rules (inside the block's GDS) and by its main rules on
+each macro alone, with 8 off-grid items on a label layer of one kit cell; their LVS stays without a verdict.
 

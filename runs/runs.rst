@@ -91,6 +91,13 @@ lu-2    dd1573b      latch-up, tiles     --             --               --     
 lu-3    dd1573b      latch-up, deep      --             --               --      --          --     3 rules, 0 items
 lu-4    dd1573b      latch-up, deep      --             --               --      --          --     stopped unfinished
 ci-14   dd1573b      CI command          --             --               --      --          --     passed, 896 s
+ci-15   332d137      CI command          --             --               --      --          --     passed, 1017 s
+lu-5    8dae3c3      latch-up, deep      --             --               --      --          --     LU.d, 0 items
+lu-6    8dae3c3      latch-up, deep      --             --               --      --          --     LU.c1, 0 items
+lu-7    8dae3c3      latch-up, flat      --             --               --      --          --     stopped unfinished
+mac-1   a2c5640      SRAM macros, DRC    --             --               --      --          --     8 items each
+mac-2   a2c5640      SRAM macros, LVS    --             --               --      --          --     no verdict
+ci-16   a2c5640      CI command          --             --               --      --          --     passed, 1415 s
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -234,6 +241,16 @@ ci-14   dd1573b      CI command          --             --               --     
 - lu-4: LU.c1 and LU.d in deep mode; held in the derived layer ``Abut_PWell_Tie_NAct`` and stopped at 2 hours
   45 minutes.
 - ci-14: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``dd1573b``, pinned to cores 0 to 6.
+- ci-15: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``332d137``, pinned to cores 0 to 6.
+- lu-5 to lu-7: LU.d alone in deep mode (58 minutes, no item), LU.c1 alone in deep mode (186 minutes, about
+  three hours of them in the derived layer ``Abut_PWell_Tie_NAct``, no item), and both through ``make
+  kit-extra-rules KIT_MODE=flat`` on the whole layout (stopped after 4 hours 35 minutes, 3 hours 10 of them in that derived layer). Record in *Kit decks that sign-off leaves
+  out*.
+- mac-1, mac-2: ``make kit-macros-drc`` and ``make kit-macros-lvs``: the kit's main DRC rules and its LVS on
+  each SRAM macro's own GDS. DRC: 8 off-grid items on a Metal1 label box of one kit cell in each macro. LVS:
+  the 256x64 macro's top skipped after its word-line driver cell did not match; the other two top compares
+  had not ended when stopped at 3 hours 13 minutes. Record in *Kit decks that sign-off leaves out*.
+- ci-16: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``a2c5640``, pinned to cores 0 and 7 to 9.
 
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.

@@ -21,10 +21,10 @@ The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (
 Release 1.0 is the commit that carries this README. Its base layout is built from a clean worktree at `d81d10d`
 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock taps repeated, clock-tree buffers 550 um apart);
 the later commits change the documents, the sign-off records and the pending list, and add scripts and make
-targets that measure the built layout (the band density map, the kit decks, the extra rules by name and the
-reset-arc check); none changes a layout input.
+targets that measure the built layout (the band density map, the kit decks, the extra rules by name, the kit's
+SRAM macros alone and the reset-arc check); none changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `dd1573b` in 15 minutes (run ci-14); the commits after it change only documents and
+passed in a fresh clone at `a2c5640` in 24 minutes (run ci-16); the commits after it change only documents and
 run records.
 
 ## Targets and results: base revision, 128 MHz
@@ -62,7 +62,8 @@ sign-off's release leaves them out over 10,000 cells. The kit's density deck, ru
 dens-2), finds every layer but GatPoly under its minimum density, since the block carries no fill (record *Kit
 decks that sign-off leaves out*). The kit's extra rules, run apart by name on the same GDS, gave no item on
 all 272 rules: 267 in the kit's deep mode (run xdrc-6, `make kit-extra-rules` at `dd1573b`) and the five
-latch-up rules in 500 um tiles (run lu-1); LU.a, LU.c and LU.d1 also in deep mode (run lu-3). Sign-off's RTL
+latch-up rules in deep mode as well (LU.a, LU.c and LU.d1 in run lu-3, LU.d in run lu-5, LU.c1 in run lu-6),
+and in 500 um tiles (run lu-1). Sign-off's RTL
 check passed with a note that 558 of its 59,393 compare points rest on 20,000 random cycles rather than a proof; the
 project's own equivalence step proves the synthesized netlist equal to the RTL. A stricter copy of the kit's
 antenna deck found no violation on the base's GDS (run ant-2), and flags an unprotected gate added to a copy of
@@ -131,14 +132,20 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   and both top metals under their minimum densities (Metal2 to Metal5 also in every 800 um window). The top
   fills the block's area (*Copper-DME integration notes*, *Fill and density*); the block's timing figures
   carry no fill.
-- Not run: the kit's main DRC rules and LVS inside the SRAM macros, which sign-off takes as the kit's black
-  boxes. Only the kit's extra rules, run apart, cover the macros' insides.
+- The SRAM macros' insides, which sign-off takes as the kit's black boxes: the kit's extra rules cover them
+  inside the block's GDS (run xdrc-6), and `make kit-macros` runs the kit's main DRC rules and its LVS on each
+  macro's own GDS (runs mac-1, mac-2, at `a2c5640`). DRC gives 8 items in each macro, all the corners of one
+  Metal1 label box 1 nm off the 5 nm grid in the kit's bit-line driver cell (rule metal1_pin_Offgrid; a label
+  layer, no mask); the macro is used as the kit ships it. LVS gives no verdict: the 256x64 macro's top is
+  skipped because its word-line driver cell's NMOS devices are extracted outside the cell, and the top
+  compares of the 256x32 and 256x48 macros had not ended after 3 hours (record *Kit decks that sign-off
+  leaves out*).
 - The kit's extra DRC rules run apart from sign-off and from `make signoff` (hours), by name with
   `make kit-extra-rules`, since the whole deck in the kit's own modes did not get past its derived layers in
-  up to 4 hours (runs xdrc-1 to xdrc-4). All 272 rules gave no item: 267 in deep mode (run xdrc-6, 103
-  minutes) and the five latch-up rules in 500 um and 400 um tiles (runs lu-1, lu-2). LU.a, LU.c and LU.d1
-  gave no item in deep mode too (run lu-3). LU.c1 and LU.d stay unfinished in deep mode, held by the same
-  derived layer as before (run lu-4, stopped at 2 hours 45 minutes). The 337 pSD.d items of the earlier tiled
+  up to 4 hours (runs xdrc-1 to xdrc-4). All 272 rules gave no item in the kit's deep mode: 267 in run
+  xdrc-6 (103 minutes), LU.a, LU.c and LU.d1 in run lu-3, LU.d in run lu-5 and LU.c1 in run lu-6 (186
+  minutes, three hours of it in one derived layer); lu-5 and lu-6 ran at `8dae3c3`. The five latch-up rules
+  also gave no item in 500 um and 400 um tiles (runs lu-1, lu-2). Nothing of this runs in `make signoff`. The 337 pSD.d items of the earlier tiled
   run (xdrc-5) all lie within 0.16 um of a tile boundary, and the rule alone in deep mode gives none (runs
   psd-1, psd-2; record *Kit decks that sign-off leaves out*).
 
@@ -157,6 +164,7 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `make survivors` | the twelve bench runs with the surviving-mutant monitor, then its self-test |
 | `make kit-density`, `make kit-extra`, `make kit-antenna` | the kit's density deck, its extra rules and a stricter antenna deck on the base's GDS, each counted by `scripts/drc_summary.py` (hours; not in `make signoff`) |
 | `make kit-extra-rules KIT_RULES="..."` | the named rules of the kit's extra deck alone, from a copy that derives only the layers they read (`scripts/kit_rule_slice.py`); `KIT_TILE` runs it in tiles, `KIT_MODE=flat` flat on the whole layout |
+| `make kit-macros` | the kit's main DRC rules and its LVS on each SRAM macro's own GDS (`scripts/lvs_summary.py` reads the LVS databases); `kit-macros-drc` and `kit-macros-lvs` run either part |
 | `make check-reset-arcs`, `make eco-check-reset-arcs` | each revision's paths through the registers' asynchronous clear arcs into the ports and crossings, with the proof that the slow port registers are cleared through D (`scripts/check_reset_arcs.tcl`) |
 | `make signoff` | both revisions to GDS, the project's own checks (floorplan, clocks, reset arcs, scan shift, four-state reset, survivors, and each ECO round's budget and proof), then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
