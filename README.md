@@ -63,8 +63,7 @@ dens-2), finds every layer but GatPoly under its minimum density, since the bloc
 decks that sign-off leaves out*). The kit's extra rules, run apart by name on the same GDS, gave no item on
 all 272 rules: 267 in the kit's deep mode (run xdrc-6, `make kit-extra-rules` at `dd1573b`) and the five
 latch-up rules in deep mode as well (LU.a, LU.c and LU.d1 in run lu-3, LU.d in run lu-5, LU.c1 in run lu-6),
-and in 500 um tiles (run lu-1). Sign-off's RTL
-check passed with a note that 558 of its 59,393 compare points rest on 20,000 random cycles rather than a proof; the
+and in 500 um tiles (run lu-1). Sign-off's RTL check passed with a note that 558 of its 59,393 compare points rest on 20,000 random cycles rather than a proof; the
 project's own equivalence step proves the synthesized netlist equal to the RTL. A stricter copy of the kit's
 antenna deck found no violation on the base's GDS (run ant-2), and flags an unprotected gate added to a copy of
 that GDS, and nothing else (run ant-3). Cell density is 53.7 to 53.8% in each of the three logic bands after
@@ -145,9 +144,9 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   up to 4 hours (runs xdrc-1 to xdrc-4). All 272 rules gave no item in the kit's deep mode: 267 in run
   xdrc-6 (103 minutes), LU.a, LU.c and LU.d1 in run lu-3, LU.d in run lu-5 and LU.c1 in run lu-6 (186
   minutes, three hours of it in one derived layer); lu-5 and lu-6 ran at `8dae3c3`. The five latch-up rules
-  also gave no item in 500 um and 400 um tiles (runs lu-1, lu-2). Nothing of this runs in `make signoff`. The 337 pSD.d items of the earlier tiled
-  run (xdrc-5) all lie within 0.16 um of a tile boundary, and the rule alone in deep mode gives none (runs
-  psd-1, psd-2; record *Kit decks that sign-off leaves out*).
+  also gave no item in 500 um and 400 um tiles (runs lu-1, lu-2). Nothing of this runs in `make signoff`.
+  The 337 pSD.d items of the earlier tiled run (xdrc-5) all lie within 0.16 um of a tile boundary, and the
+  rule alone in deep mode gives none (runs psd-1, psd-2; record *Kit decks that sign-off leaves out*).
 
 ## Building
 
