@@ -165,6 +165,19 @@ installed, ``signoff run signoff/copper_dme.toml --only mutants -j 8 --out build
 The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the same proof limits
 (``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times). The item stays open as a tool item.
 
+Eighth retry of the tool item (run ``mut-15``)
+----------------------------------------------
+
+Run alone again at ``4e4dc1c`` (no RTL, bench or configuration change since ``d269791``), with sign-off 1.6d as
+installed, ``signoff run signoff/copper_dme.toml --only mutants -j 8 --out build/mut15``. It took 379 s::
+
+  OPEN  mutants      1 of 2 items passed, 379 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the same proof limits
+(``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times); the five survivors' proof logs are empty. The item
+stays open as a tool item.
+
 Probe of survivor 4: a hold before a window's last beat (run ``surv-2``)
 ------------------------------------------------------------------------
 

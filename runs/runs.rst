@@ -98,6 +98,7 @@ lu-7    8dae3c3      latch-up, flat      --             --               --     
 mac-1   a2c5640      SRAM macros, DRC    --             --               --      --          --     8 items each
 mac-2   a2c5640      SRAM macros, LVS    --             --               --      --          --     no verdict
 ci-16   a2c5640      CI command          --             --               --      --          --     passed, 1415 s
+mut-15  4e4dc1c      mutants only        --             --               --      --          --     25 of 30 caught
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -227,6 +228,8 @@ ci-16   a2c5640      CI command          --             --               --     
 - mut-13: the mutant check alone, a sixth retry of the tool item with sign-off 1.6d: the same draw, survivors
   and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 - mut-14: the mutant check alone, a seventh retry of the tool item with sign-off 1.6d: the same draw,
+  survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- mut-15: the mutant check alone, an eighth retry of the tool item with sign-off 1.6d: the same draw,
   survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 - psd-1, psd-2: rule pSD.d of the kit's extra deck alone on base-7's GDS, from a copy that keeps only the six
   derived layers it reads, in deep mode (0 items) and in 500 um tiles (337 items, every one within 0.16 um of a

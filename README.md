@@ -48,7 +48,7 @@ extracted from the layout.
 | equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-8), cffde06 | met |
 | power | none set | 102.6 mW on the workload | base-7, d81d10d | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-7, d81d10d | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa, mut-9, d269791, mut-10, 662adb5, mut-11, 901ef99, mut-12, ab8cf3c, mut-13, 5c7a1d6, and mut-14, e9dfdad | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | base-7, d81d10d; retried alone as mut-7, aad7efa, mut-9, d269791, mut-10, 662adb5, mut-11, 901ef99, mut-12, ab8cf3c, mut-13, 5c7a1d6, mut-14, e9dfdad, and mut-15, 4e4dc1c | open, a tool item in `signoff/pending`; the own survivor check stands in (surv-1, 5978578) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | within 4.1 ps on the 20 worst endpoints of all eight scenes; output ports, timed apart, 0.06 to 0.14 ns pessimistic | corr-2, d81d10d | met on the worst paths; pessimistic at the ports |
 | reset arcs (review finding S3) | through the asynchronous clear arcs: hold at ports and crossings and setup on crossings at least 0 ns; a port path that misses only through a register proved cleared through D | hold +0.547 ns, crossing setup +1.680 ns; 131 port paths up to 2.631 ns late at the slow corner, all 131 registers proved | rarc-1, own check of 835547b on the layout of d81d10d | met in the functional mode; scan shift not judged |
 
@@ -107,8 +107,8 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
 
 - The mutant score over all modules: 25 of 30 against 26. The five survivors are each left undecided by
   sign-off's proof, which stops at 20 CPU seconds whatever the patience setting, so the item is listed as a
-  tool item. Run again alone with sign-off 1.6d (runs mut-7, mut-9, mut-10, mut-11, mut-12, mut-13 and
-  mut-14), it gave the same draw and the same five undecided proofs, and with the bench's `seconds` entry raised
+  tool item. Run again alone with sign-off 1.6d (runs mut-7, mut-9, mut-10, mut-11, mut-12, mut-13,
+  mut-14 and mut-15), it gave the same draw and the same five undecided proofs, and with the bench's `seconds` entry raised
   the limit stayed (probe mut-8). Holding `wr_ready` before a warped window's last beat (probe surv-2) did not reach survivor 4
   either: the warp is never idle with both windows available.
   Standing in, `make survivors` runs the twelve bench runs with a monitor that finds none of the five
