@@ -196,14 +196,19 @@ kit-extra-rules: $(KIT_DECKS_GDS_DEP)
 # The kit's SRAM macros alone. Sign-off takes them as the kit's black boxes (their pins, and spacing and shorts to
 # their metal), and the extra rules above read them inside the block's GDS. These run the kit's main DRC rules
 # (density aside) and its LVS on each macro's own GDS from the kit, against the kit's netlist of the macro. The
-# kit's netlists name their Metal1 resistor marker lvsres, where the kit's LVS extracts res_metal1; the LVS
-# compares a copy with that one device name changed. scripts/lvs_summary.py lists every circuit that did not match
-# and fails on one, or on a database that is missing or holds no comparison (a run stopped by the time-out).
+# LVS compares a copy of that netlist written by scripts/kit_macro_cdl.py: the Metal1 resistor markers named
+# lvsres there become res_metal1, as the kit's LVS extracts them; the macro's own cells take the GDS's names;
+# and the cells named in KIT_MACRO_FLATTEN are renamed so that the LVS flattens them into their parents on both
+# sides. KIT_MACRO_MODE is the kit's run mode, deep or flat. scripts/lvs_summary.py lists every circuit that did
+# not match and fails on one, or on a database that is missing or holds no comparison (a run stopped by the
+# time-out).
 KIT_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LVS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs
 KIT_MACRO_DIR = $(BUILD)/kit_macros
 KIT_MACRO_TIMEOUT ?= 14400
+KIT_MACRO_MODE ?= deep
+KIT_MACRO_FLATTEN ?=
 KIT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 kit-macros: kit-macros-drc kit-macros-lvs
@@ -221,11 +226,11 @@ kit-macro-drc-%:
 	  > $(KIT_MACRO_DIR)/drc_$*.out 2>&1 || true
 
 kit-macro-lvs-%:
-	@rm -rf $(KIT_MACRO_DIR)/lvs_$* && mkdir -p $(KIT_MACRO_DIR)
-	sed -E 's/^(R[^ ]* +[^ ]+ +[^ ]+) +lvsres /\1 res_metal1 /' $(KIT_SRAM)/cdl/$*.cdl > $(KIT_MACRO_DIR)/$*.cdl
-	@! grep -qi ' lvsres ' $(KIT_MACRO_DIR)/$*.cdl || { echo "kit-macros: an lvsres device is left in $*.cdl"; exit 2; }
+	@case "$(KIT_MACRO_MODE)" in deep|flat) ;; *) echo "kit-macros: KIT_MACRO_MODE is deep or flat"; exit 2;; esac
+	@rm -rf $(KIT_MACRO_DIR)/lvs_$* $(KIT_MACRO_DIR)/$*.cdl && mkdir -p $(KIT_MACRO_DIR)
+	python3 scripts/kit_macro_cdl.py $(KIT_SRAM)/cdl/$*.cdl $(KIT_MACRO_DIR)/$*.cdl $(KIT_MACRO_FLATTEN)
 	$(PINNED) timeout -k 30 -s KILL $(KIT_MACRO_TIMEOUT) python3 $(KIT_LVS)/run_lvs.py --layout=$(KIT_SRAM)/gds/$*.gds \
-	  --netlist=$(abspath $(KIT_MACRO_DIR))/$*.cdl --topcell=$* --run_dir=$(KIT_MACRO_DIR)/lvs_$* --run_mode=deep \
+	  --netlist=$(abspath $(KIT_MACRO_DIR))/$*.cdl --topcell=$* --run_dir=$(KIT_MACRO_DIR)/lvs_$* --run_mode=$(KIT_MACRO_MODE) \
 	  > $(KIT_MACRO_DIR)/lvs_$*.out 2>&1 || true
 
 kit-decks: kit-density kit-extra kit-antenna

@@ -163,7 +163,7 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `make survivors` | the twelve bench runs with the surviving-mutant monitor, then its self-test |
 | `make kit-density`, `make kit-extra`, `make kit-antenna` | the kit's density deck, its extra rules and a stricter antenna deck on the base's GDS, each counted by `scripts/drc_summary.py` (hours; not in `make signoff`) |
 | `make kit-extra-rules KIT_RULES="..."` | the named rules of the kit's extra deck alone, from a copy that derives only the layers they read (`scripts/kit_rule_slice.py`); `KIT_TILE` runs it in tiles, `KIT_MODE=flat` flat on the whole layout |
-| `make kit-macros` | the kit's main DRC rules and its LVS on each SRAM macro's own GDS (`scripts/lvs_summary.py` reads the LVS databases); `kit-macros-drc` and `kit-macros-lvs` run either part |
+| `make kit-macros` | the kit's main DRC rules and its LVS on each SRAM macro's own GDS, against a copy of the kit's netlist that takes the GDS's cell names (`scripts/kit_macro_cdl.py`; `scripts/lvs_summary.py` reads the LVS databases); `kit-macros-drc` and `kit-macros-lvs` run either part, `KIT_MACRO_MODE` sets the LVS's mode (deep or flat) and `KIT_MACRO_FLATTEN` names cells to compare flattened into their parents |
 | `make check-reset-arcs`, `make eco-check-reset-arcs` | each revision's paths through the registers' asynchronous clear arcs into the ports and crossings, with the proof that the slow port registers are cleared through D (`scripts/check_reset_arcs.tcl`) |
 | `make signoff` | both revisions to GDS, the project's own checks (floorplan, clocks, reset arcs, scan shift, four-state reset, survivors, and each ECO round's budget and proof), then `signoff run` on `signoff/copper_dme.toml` and `signoff/copper_dme_eco.toml` |
 
