@@ -346,4 +346,5 @@ mode. Inside the SRAM
 macros, which sign-off takes as the kit's black boxes, the kit's main DRC
 rules on each macro alone give 8 off-grid items on a Metal1 label box of one
 kit cell (run ``mac-1``), and the kit's LVS of the macros gave no verdict
-(run ``mac-2``).
+in four attempts (runs ``mac-2`` to ``mac-6``): the bit-cell array is compared
+flat, and those comparisons did not end within 4.5 hours.

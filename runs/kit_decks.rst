@@ -1,5 +1,5 @@
-Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-6, psd-1, psd-2, lu-1 to lu-7, mac-1, mac-2)
-===================================================================================================================
+Kit decks that sign-off leaves out (runs dens-2, ant-3, xdrc-1 to xdrc-6, psd-1, psd-2, lu-1 to lu-7, mac-1 to mac-6)
+=====================================================================================================================
 
 Sign-off's DRC runs the kit's main, back-end and well decks on the block's GDS; it leaves out the kit's density
 rules and, as its release does over 10,000 cells, the kit's extra rules. Its antenna check counts a diode that
@@ -269,4 +269,70 @@ delay cell ``RSC_IHPSG13_CDLYX1_DUMMY`` not matched: its resistor is ``res_metal
 
 So the macros' insides are checked by the kit's extra rules (inside the block's GDS) and by its main rules on
 each macro alone, with 8 off-grid items on a label layer of one kit cell; their LVS stays without a verdict.
+
+The SRAM macros' LVS with the GDS's cell names (runs ``mac-3`` to ``mac-6``)
+--------------------------------------------------------------------------------
+
+The kit's netlists name the macro's own cells ``RM_IHPSG13_256x32_c2_1P_<cell>`` (and so on for each size),
+where the GDS names them ``RM_IHPSG13_1P_<cell>``, so in ``mac-2`` none of them was paired and all were
+flattened into the macro's top. From ``1fbc1ed``, ``make kit-macros-lvs`` compares a netlist copy written by
+``scripts/kit_macro_cdl.py``, which gives those cells the GDS's names, changes ``lvsres`` to ``res_metal1``
+as before, and renames the cells named in ``KIT_MACRO_FLATTEN`` so that the LVS finds no partner for them on
+either side and flattens them into their parents, where their devices are still compared. No connection or
+device value is changed. The script was seen to fail (exit 2, nothing written) on a cell name that is not in
+the netlist, on a missing netlist and on a netlist with an ``lvsres`` device that is not a resistor line.
+
+- ``mac-3``: deep mode, names aligned, nothing flattened (at ``50e8577`` with the same copy made by hand, and
+  again through ``make kit-macro-lvs-RM_IHPSG13_1P_256x64_c2_bm_bist`` at ``1fbc1ed``, whose copy is
+  byte-equal). Each macro ends in under 40 seconds::
+
+    256x32: 47 circuit pairs, 11 not matched
+    256x48: 47 circuit pairs, 11 not matched
+    256x64: 45 circuit pairs, 12 not matched
+
+  The standard cells (24 to 27 of them) and the cells ``CTRL``, ``DEC00`` to ``DEC03``, ``ROWREG6``, the
+  column-driver fill cells and one word-line or column driver array now match one by one. Those not
+  matched are the bit cell and the array tiles built of it, the bit-line driver, the column decoder and
+  control, ``DEC04``, the delay multiplexer, and in the 256x64 macro the word-line driver cell of ``mac-2``;
+  the macro's top is then skipped. The layout's bit cell ``RM_IHPSG13_1P_BITKIT_CELL`` holds only its three
+  Metal2 and Metal3 resistor markers, and the 16x2 array tile no transistor at all: the extraction forms the
+  array's transistors above both, since a device is formed in the lowest cell that holds all the shapes that
+  make it.
+- ``mac-4``: the same, flattening on both sides each cell that did not match and each child cell whose count
+  differs between the two sides of a skipped cell, and running again (a probe script in a scratch folder,
+  not kept; each round is ``make kit-macro-lvs-<macro>`` with that round's ``KIT_MACRO_FLATTEN``). Two rounds left no cell unmatched below the top; the third round's copies flatten::
+
+    256x32: BITKIT_16X2_EDGE_LR BITKIT_16X2_SRAM BITKIT_CELL BLDRV COLCTRL2 COLDEC2 COLDRV13X4 DEC04
+            DLY_MUX ROWDEC6
+    256x48: BITKIT_16X2_EDGE_LR BITKIT_16X2_SRAM BITKIT_CELL BLDRV COLCTRL2 COLDEC2 COLDRV13X4 DEC04
+            DLY_MUX RSC_IHPSG13_CINVX4
+    256x64: BITKIT_16X2_EDGE_LR BITKIT_16X2_SRAM BITKIT_CELL BLDRV COLCTRL2 COLDEC2 DEC04 DLY_MUX
+            ROWDEC6 RSC_IHPSG13_WLDRVX8
+
+  (each ``RM_IHPSG13_1P_`` but the two standard cells). With the array tiles flattened, the bit cells'
+  transistors are compared flat in the macro's top.
+- ``mac-5``: deep mode with those lists, one macro a core, a limit of 4.5 hours (``make
+  kit-macro-lvs-<macro> KIT_MACRO_FLATTEN="..." KIT_MACRO_TIMEOUT=16200`` writes the same copy but for the letter case of the renamed cells, which
+  the comparison ignores).
+  Stopped by the limit, unfinished (below).
+- ``mac-6``: the kit's default flat mode with the names aligned (the copy of ``mac-3``), one macro a core,
+  the same limit (``KIT_MACRO_MODE=flat``). Extraction took 1 to 3.5 minutes. Stopped by the limit,
+  unfinished.
+
+A sample of one comparison's stack at 2 hours found it in the comparer's resolution of ambiguous nets
+(``derive_node_identities_from_ambiguity_group``), which a regular array of symmetric bit cells with no
+labels on its inner nets makes long.
+
+All six comparisons of ``mac-5`` and ``mac-6`` were killed by the limit at 4 hours 30 minutes (from 00:54 to
+05:24), each on one core at under 1.7 GB, with no database written, and the summary reads them as it must::
+
+  lvs_summary: .../RM*_bist.lvsdb: missing or empty
+  LVS SUMMARY UNREAD
+
+These are the third and fourth attempts at a verdict, after the kit's runner in deep mode (``mac-2``) and the
+names aligned (``mac-3``, ``mac-4``). What stands in the way is the same in all: the bit-cell array is
+compared flat, since its transistors are not formed inside the array's cells, and the comparer does not end on
+it in 4.5 hours. The macros' connections stay without an LVS verdict. What the runs do show is that the
+macros' periphery below the top, once paired by name or flattened, matches cell by cell: after ``mac-4``'s
+second round no circuit below the top was left unmatched in any of the three macros.
 

@@ -99,6 +99,11 @@ mac-1   a2c5640      SRAM macros, DRC    --             --               --     
 mac-2   a2c5640      SRAM macros, LVS    --             --               --      --          --     no verdict
 ci-16   a2c5640      CI command          --             --               --      --          --     passed, 1415 s
 mut-15  4e4dc1c      mutants only        --             --               --      --          --     25 of 30 caught
+mac-3   50e8577      SRAM LVS, names     --             --               --      --          --     11 to 12 unmatched
+mac-4   50e8577      SRAM LVS, flatten   --             --               --      --          --     top left
+ci-17   1fbc1ed      CI command          --             --               --      --          --     passed, 773 s
+mac-5   50e8577      SRAM LVS, deep      --             --               --      --          --     stopped unfinished
+mac-6   50e8577      SRAM LVS, flat      --             --               --      --          --     stopped unfinished
 ======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -231,6 +236,14 @@ mut-15  4e4dc1c      mutants only        --             --               --     
   survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
 - mut-15: the mutant check alone, an eighth retry of the tool item with sign-off 1.6d: the same draw,
   survivors and proof limits. Record in *Surviving mutants: monitor over the bench runs*.
+- mac-3 to mac-6: the kit's LVS on each SRAM macro against a netlist copy that takes the GDS's cell names
+  (``scripts/kit_macro_cdl.py``, in ``make kit-macros-lvs`` from ``1fbc1ed``): deep mode gives 11 to 12
+  unmatched cells a macro and skips the top (mac-3); flattening the unmatched cells on both sides leaves only
+  the top, with the bit-cell array flat in it (mac-4); deep mode with those cells flattened (mac-5) and the
+  kit's flat mode (mac-6) were killed by their 4.5-hour limit in the comparison, with no database. Record in
+  *Kit decks that sign-off leaves out*.
+- ci-17: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``1fbc1ed``, pinned to cores 0 to 5 and
+  12 to 14.
 - psd-1, psd-2: rule pSD.d of the kit's extra deck alone on base-7's GDS, from a copy that keeps only the six
   derived layers it reads, in deep mode (0 items) and in 500 um tiles (337 items, every one within 0.16 um of a
   vertical tile boundary). Record in *Kit decks that sign-off leaves out*.

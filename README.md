@@ -24,7 +24,7 @@ the later commits change the documents, the sign-off records and the pending lis
 targets that measure the built layout (the band density map, the kit decks, the extra rules by name, the kit's
 SRAM macros alone and the reset-arc check); none changes a layout input.
 Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `a2c5640` in 24 minutes (run ci-16); the commits after it change only documents and
+passed in a fresh clone at `1fbc1ed` in 13 minutes (run ci-17); the commits after it change only documents and
 run records.
 
 ## Targets and results: base revision, 128 MHz
@@ -135,10 +135,12 @@ The RTL is frozen at commit `570b775`, which every run above used. The ECO revis
   inside the block's GDS (run xdrc-6), and `make kit-macros` runs the kit's main DRC rules and its LVS on each
   macro's own GDS (runs mac-1, mac-2, at `a2c5640`). DRC gives 8 items in each macro, all the corners of one
   Metal1 label box 1 nm off the 5 nm grid in the kit's bit-line driver cell (rule metal1_pin_Offgrid; a label
-  layer, no mask); the macro is used as the kit ships it. LVS gives no verdict: the 256x64 macro's top is
-  skipped because its word-line driver cell's NMOS devices are extracted outside the cell, and the top
-  compares of the 256x32 and 256x48 macros had not ended after 3 hours (record *Kit decks that sign-off
-  leaves out*).
+  layer, no mask); the macro is used as the kit ships it. LVS gives no verdict in four attempts: the kit's
+  runner as it stands (mac-2), then against a netlist copy that takes the GDS's cell names (`scripts/kit_macro_cdl.py`,
+  runs mac-3 and mac-4 at `50e8577`), in deep mode with the unmatched cells flattened (mac-5) and in the
+  kit's flat mode (mac-6). Below the macros' tops every cell then matches or is flattened, but the bit-cell
+  array's transistors are formed above the array's cells, so the array is compared flat in the top, and
+  those comparisons were killed by their limit at 4.5 hours (record *Kit decks that sign-off leaves out*).
 - The kit's extra DRC rules run apart from sign-off and from `make signoff` (hours), by name with
   `make kit-extra-rules`, since the whole deck in the kit's own modes did not get past its derived layers in
   up to 4 hours (runs xdrc-1 to xdrc-4). All 272 rules gave no item in the kit's deep mode: 267 in run
