@@ -787,6 +787,7 @@ class Block:
 
     def _reset_clk(self):
         self.shadow = dict(self.config)
+        self.lane_kept = False
         self.scan_framer = StreamFramer(True)
         self.window_framer = StreamFramer(False)
         self.scan_input = []
@@ -816,8 +817,15 @@ class Block:
             self._reset_clk()
             self.segment += 1
         else:
-            self.shadow = dict(self.config)
+            self._load_shadow()
         self.errors_since_idle = 0
+
+    def _load_shadow(self):
+        """The clk side takes the configuration, LANE_TILES only until the first tile after a clk reset."""
+        lane = self.shadow["LANE_TILES"]
+        self.shadow = dict(self.config)
+        if self.lane_kept:
+            self.shadow["LANE_TILES"] = lane
 
     def idle(self):
         """The bench has seen the block idle: every event so far has surely happened in the RTL."""
@@ -847,7 +855,7 @@ class Block:
             return
         else:
             return
-        self.shadow = dict(self.config)
+        self._load_shadow()
 
     def read(self, address):
         table = {
@@ -902,6 +910,14 @@ class Block:
         starts = framer.previous_tag is not None and tag != framer.previous_tag
         return starts and len(queue) >= 2
 
+    def _warp_holds_window_input(self):
+        """rw_ waits with a warp window that finds both warp buffers full and no correlation window buffered,
+        so only a warp decision can let it on."""
+        if not self.window_input or self.window_queue:
+            return False
+        _, tag = self.window_input[0]
+        return bool(tag & 0x8000) and self._blocked(self.window_framer, tag, self.warp_queue)
+
     def _take_inputs(self):
         moved = True
         while moved:
@@ -919,13 +935,17 @@ class Block:
                     self.window_input.pop(0)
                     self._frame_beat(self.window_framer, data, tag, "rw")
                     moved = True
+            if not moved:
+                moved = self._advance()
         for name, pending in (("st_", self.scan_input), ("rw_", self.window_input)):
             if len(pending) > INPUT_QUEUE:
                 self._violation("%s beat taken while its buffers stay full" % name)
 
     def _frame_beat(self, framer, data, tag, name):
         for kind, value in framer.beat(data, tag, self.shadow["LANE_TILES"]):
-            if kind == "frame":
+            if kind == "start":
+                self.lane_kept = True
+            elif kind == "frame":
                 if not framer.scan:
                     (self.warp_queue if value.tag & 0x8000 else self.window_queue).append(value)
                 else:
@@ -956,9 +976,12 @@ class Block:
     # UNITS
 
     def _advance(self):
+        moved = False
         progress = True
         while progress:
             progress = self._engine_step() or self._warp_step()
+            moved = moved or progress
+        return moved
 
     def _engine_step(self):
         if not self.scan_queue or not self.window_queue:
@@ -1046,11 +1069,12 @@ class Block:
             self.mn_beats.append((self.segment, pack_mn(dx, dy, committed, c)))
 
     def _warp_step(self):
-        if not self.warp_queue or self.last_row_start is None:
+        if not self.warp_queue:
             return False
         window = self.warp_queue[0]
         _, row, col = split_tag(window.tag)
-        if not row_later(self.last_row_start, (row + 2) % ROWS):
+        started = self.last_row_start is not None and row_later(self.last_row_start, (row + 2) % ROWS)
+        if not started and not self._warp_holds_window_input():
             return False
         self.warp_queue.pop(0)
 

@@ -129,6 +129,25 @@ class Scene:
         return self.scan_tile(row, col)
 
 
+class PeriodicScene(Scene):
+    """Each tile has a random texture of its own that repeats every 32 pixels, and the scan tile is its window
+    moved by a whole-pixel shift. The scan tile is then a circular shift of the window centre, so every raw
+    shift is exact and the warp through an exact mesh gives back the scan tile."""
+
+    def __init__(self, shift=(1, 0), seed=15):
+        super().__init__(field=uniform_field(*shift), seed=seed)
+        self.shift = tuple(int(v) for v in shift)
+
+    def reference_window(self, row, col):
+        pattern = np.random.default_rng([self.seed, row & 0x3FF, col]).integers(0, 256, size=(32, 32))
+        index = (np.arange(40) - 4) % 32
+        return pattern[index[:, None], index[None, :]]
+
+    def scan_tile(self, row, col):
+        dx, dy = self.shift
+        return self.reference_window(row, col)[4 - dy:36 - dy, 4 - dx:36 - dx]
+
+
 # BEAT STREAMS
 
 def scan_events(pixels, row, col):

@@ -383,7 +383,8 @@ def test_block_reset_and_pairing(domain="clk"):
     # first tags after the reset are discarded on both streams, then ST(1,1) pairs with C(1,1)
     assert block.tile_count == 1 and block.errors & (1 << m.ERR_PAIRING) == 0
     block.reset("cfg")
-    assert block.errors == 0 and block.shadow["LANE_TILES"] == 32
+    assert block.errors == 0 and block.read(m.REGISTER_ADDRESS["LANE_TILES"]) == 32
+    assert block.shadow["LANE_TILES"] == 2 and block.shadow["SWEEPS"] == 32
 
 
 def test_block_rejects_impossible_order(tiles=3):
@@ -442,6 +443,82 @@ def test_block_out_of_sequence(skip=1):
     assert block.errors & (1 << m.ERR_ST_SEQUENCE)
     assert block.errors & (1 << m.ERR_PAIRING)
     assert block.tile_count == 3 and block.drop_count == 1 + 4
+
+
+def test_block_warp_decides_on_held_window(lane_tiles=3):
+    scene = sc.shifted_scene(1, 1)
+    block = m.Block()
+    block.run(sc.preamble() + [sc.register_write("LANE_TILES", lane_tiles)])
+    block.run(sc.scan_events(scene.scan_tile(1, 0), 1, 0))
+
+    # a correlation window still buffered keeps the decision waiting
+    held = m.Block()
+    held.run(sc.preamble() + [sc.register_write("LANE_TILES", lane_tiles)])
+    held.run(sc.window_events(scene.reference_window(0, 0), 0, 0))
+    for col in range(2):
+        held.run(sc.window_events(scene.reference_window(-3, col), 1021, col, True))
+    held.rw_beat(0, m.make_tag(1021, 2, True))
+    assert len(held.warp_queue) == 2 and held.drop_count == 0
+
+    # row 0 released against scan tile (1, 0): only a decision lets W(1021, 2) in, and no mesh row is there
+    for col in range(lane_tiles):
+        block.run(sc.window_events(scene.reference_window(0, col), 0, col))
+        block.run(sc.window_events(scene.reference_window(-3, col), 1021, col, True))
+    assert block.errors == (1 << m.ERR_PAIRING) | (1 << m.ERR_WARP_DROP)
+    assert block.drop_count == 2 * lane_tiles - 2 and len(block.warp_queue) == 2
+    block.run(sc.window_events(scene.reference_window(1, 0), 1, 0))
+    assert block.tile_count == 1 and block.drop_count == 2 * lane_tiles and not block.warp_queue
+
+
+def test_block_warp_after_lost_row(lost=6, lane_tiles=3):
+    scene = sc.shifted_scene(1, -1)
+    block = run_lane(scene, range(lost), lane_tiles)
+    frame = sc.frame_events(scene, lost, lane_tiles)
+    after = sc.frame_events(scene, lost + 1, lane_tiles)
+    scan, window = m.ST_BEATS, m.RW_BEATS
+
+    # each scan tile of the row one beat short, then the next tag; the scan tile after them releases the row
+    events = []
+    for col in range(lane_tiles):
+        events += frame[col * (scan + 2 * window):][:scan - 1]
+    for col in range(lane_tiles - 1):
+        events += frame[col * (scan + 2 * window) + scan:][:2 * window]
+    events += after[:scan] + frame[-2 * window:] + after[scan:]
+    block.run(events)
+    assert block.errors & (1 << m.ERR_ST_LENGTH) and block.errors & (1 << m.ERR_PAIRING)
+    assert not block.warp_queue and block.last_row_start == lost + 1
+
+    for row in range(lost + 2, lost + 8):
+        block.run(sc.frame_events(scene, row, lane_tiles))
+    rows = sorted({m.unpack_mn(word)[2] for _, word in block.mn_beats})
+    warped = sorted({m.split_tag(tag)[1] for _, _, tag in block.wr_beats})
+    assert rows == [1, 2, 3] + list(range(lost + 2, lost + 6)), rows
+    assert warped == [2, lost + 3, lost + 4], warped
+
+
+def test_block_lane_kept_through_cfg_reset(lane_tiles=4):
+    scene = sc.PeriodicScene((1, 0))
+    block = m.Block()
+    block.run([sc.register_write("LANE_TILES", lane_tiles), sc.register_write("SWEEPS", 1)])
+    block.reset("clk")
+    block.run(sc.lane_events(scene, range(6), lane_tiles))
+    block.reset("cfg")
+    assert block.read(m.REGISTER_ADDRESS["LANE_TILES"]) == 32 and block.shadow["SWEEPS"] == 32
+    block.run(sc.lane_events(scene, range(6, 10), lane_tiles, with_preamble=False))
+    block.write(m.REGISTER_ADDRESS["LANE_TILES"], 2)
+    block.run(sc.frame_events(scene, 10, lane_tiles))
+
+    assert {word >> 16 for _, word in block.mn_beats} == {m.pack_fm(256, 0)}
+    assert [m.unpack_mn(word)[3] for _, word in block.mn_beats] == list(range(lane_tiles)) * 8
+    assert len(block.wr_beats) == 6 * lane_tiles * 128
+    for index in range(0, len(block.wr_beats), 128):
+        _, row, col = m.split_tag(block.wr_beats[index][2])
+        out = m.beats_to_pixels([data for _, data, _ in block.wr_beats[index:index + 128]], 32)
+        assert np.array_equal(out, scene.scan_tile(row, col)), (row, col)
+
+    # the next clk reset takes the register as written
+    block.reset("clk")
+    assert block.shadow["LANE_TILES"] == 2
 
 
 # RUNNER
