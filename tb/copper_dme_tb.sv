@@ -306,40 +306,66 @@ module copper_dme_tb;
   end
 
   // LANE WIDTH RULE
-  // LANE_TILES may change only after a clk reset and before the first tile that follows it. The first tag
-  // after a clk reset is discarded, so the lane width is taken at the first tag change on st_ after it.
+  // The clk side takes LANE_TILES at the first tile after a clk reset, the first tag change on either West
+  // stream, and keeps it through later writes and a cfg_clk reset alone until the next clk reset. A program
+  // must leave the register settled for a few cycles before that tile, since the model takes the width by the
+  // order of events and not by the cycle.
   localparam logic [11:0] LANE_TILES_ADDRESS = 12'h008;
+  localparam int          LANE_SETTLE_CYCLES = 8;
 
   int          lane_written;    // as last written, 32 after a cfg_clk reset
   int          lane_in_use;     // 0 until the first tile after a clk reset
+  bit          lane_writing;
+  longint      lane_settled;    // clk cycle of the last LANE_TILES write or cfg_clk reset
   bit          st_tag_seen;
+  bit          rw_tag_seen;
   logic [15:0] st_last_tag;
+  logic [15:0] rw_last_tag;
 
   initial begin
     lane_written = 32;
     lane_in_use = 0;
+    lane_writing = 1'b0;
+    lane_settled = 0;
     st_tag_seen = 1'b0;
+    rw_tag_seen = 1'b0;
     st_last_tag = '0;
+    rw_last_tag = '0;
   end
 
   always @(posedge clk) begin
+    bit first_tile;
     if (!cfg_rst_n) begin
       lane_written = 32;
+      lane_settled = cycle;
     end
+    first_tile = 1'b0;
     if (!rst_n) begin
       lane_in_use = 0;
       st_tag_seen = 1'b0;
-    end else if (st_valid === 1'b1 && st_ready === 1'b1) begin
-      if (st_tag_seen && st_tag != st_last_tag) begin
-        if (lane_in_use == 0) begin
-          lane_in_use = lane_written;
-        end else if (lane_written != lane_in_use) begin
-          fail($sformatf("LANE_TILES is %0d at tile %h, but tiles since the last clk reset ran with %0d",
-                         lane_written, st_tag, lane_in_use));
-        end
+      rw_tag_seen = 1'b0;
+    end else begin
+      if (st_valid === 1'b1 && st_ready === 1'b1) begin
+        first_tile |= st_tag_seen && st_tag != st_last_tag;
+        st_tag_seen = 1'b1;
+        st_last_tag = st_tag;
       end
-      st_tag_seen = 1'b1;
-      st_last_tag = st_tag;
+      if (rw_valid === 1'b1 && rw_ready === 1'b1) begin
+        first_tile |= rw_tag_seen && rw_tag != rw_last_tag;
+        rw_tag_seen = 1'b1;
+        rw_last_tag = rw_tag;
+      end
+    end
+    if (first_tile && lane_in_use == 0) begin
+      lane_in_use = lane_written;
+      if (lane_writing) begin
+        fail("LANE_TILES write in flight at the first tile after a clk reset");
+      end else if (cycle - lane_settled < LANE_SETTLE_CYCLES) begin
+        fail($sformatf("LANE_TILES changed %0d clk cycles before the first tile after a clk reset",
+                       cycle - lane_settled));
+      end else begin
+        $display("INFO lane width %0d from the first tile after a clk reset, clk cycle %0d", lane_in_use, cycle);
+      end
     end
   end
 
@@ -432,7 +458,12 @@ module copper_dme_tb;
     bit         aborted;
     logic [3:0] strobe;
     strobe = (word_a[19:16] == 4'h0) ? 4'hF : word_a[19:16];
+    lane_writing = word_a[11:0] == LANE_TILES_ADDRESS;
     u_axi.write(word_a[11:0], value, strobe, response, timed_out, aborted);
+    if (lane_writing) begin
+      lane_writing = 1'b0;
+      lane_settled = cycle;
+    end
     if (aborted) $display("INFO write to register %h cut by reset", word_a[11:0]);
     else if (timed_out) fail($sformatf("write of %h to register %h got no response", value, word_a[11:0]));
     else if (response != 2'b00) fail($sformatf("write to register %h answered %0d", word_a[11:0], response));
