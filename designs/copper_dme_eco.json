@@ -82,7 +82,10 @@
       "+test=control +seed=9",
       "+test=lane_one +seed=10",
       "+test=normalizer +seed=11",
-      "+test=buffers +seed=12"
+      "+test=buffers +seed=12",
+      "+test=warp_reset +seed=13",
+      "+test=warp_lost_row +seed=14",
+      "+test=lane_cfg_reset +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -902,6 +902,130 @@ def case_buffers():
     return case
 
 
+def case_warp_reset():
+    """wr_ held low until the warp buffers hold rw_ at a warp window, then a clk reset with the frame store
+    standing. After it the row's last correlation windows are released against the next row's scan tile, and
+    only the warp's drop of windows without mesh rows lets rw_ on."""
+    lane = 8
+    row = 5
+    case = Case("warp_reset", 1200000)
+    scene = scenes.textured_scene(seed=14)
+    case.power_on()
+    case.start({"LANE_TILES": lane, "SWEEPS": 1})
+    held = 2 * 128
+    case.op("EAST_HOLD", COUNTER["wr"], held, 0x7FFFFFFF, comment="wr_ held before beat %d" % held)
+    case.send(frames(scene, range(0, row), lane))
+
+    # where the streams stand: rw_ at W(2, 4) with W(2, 2) and W(2, 3) buffered, st_ at scan tile (5, 7)
+    events = []
+    for col in range(4):
+        events += scan_tile(scene, row, col) + correlation_window(scene, row, col) + warp_window(scene, row - 3, col)
+    events += scan_tile(scene, row, 4) + correlation_window(scene, row, 4)
+    events += scan_tile(scene, row, 5) + scan_tile(scene, row, 6)
+    case.send(events)
+    case.pause()
+    case.wait_count("st", case.segment_beats("st"))
+    case.wait_count("rw", case.segment_beats("rw"))
+    case.wait_count("wr", held)
+    case.poll("TILE_COUNT", case.block.tile_count)
+    case.wait(2000)
+    require(len(case.block.warp_queue) == 0 and len(case.block.scan_queue) == 2, "scan tiles (5, 5) and (5, 6) buffered")
+
+    # the streams go on from where they stood; the model needs scan tile (6, 0) ahead of C(5, 7)
+    case.reset("clk", 4)
+    case.op("EAST_HOLD", COUNTER["wr"], held, 0, comment="wr_ released")
+    tail = scan_tile(scene, row, 7) + warp_window(scene, row - 3, 4)
+    for col in (5, 6):
+        tail += correlation_window(scene, row, col) + warp_window(scene, row - 3, col)
+    case.start({}, tail)
+    after = frame(scene, row + 1, lane)
+    case.send(after[:128] + correlation_window(scene, row, 7) + warp_window(scene, row - 3, 7) + after[128:])
+    log = case.block.log
+    since = max(index for index, entry in enumerate(log) if entry[0] == "reset")
+    drops = [entry[1] for entry in log[since:] if entry[0] == "drop"]
+    require(drops[:6] == ["pair rw %04x" % model.make_tag(row, col) for col in (5, 6, 7)]
+            + ["warp %04x" % model.make_tag(row - 3, col, True) for col in (5, 6, 7)], "row 5 and W(2, 5..7) dropped")
+    case.send(frames(scene, range(row + 2, row + 7), lane))
+    case.drain()
+    require(len(case.block.expected()[1]["wr"]) == lane * 128, "one warped row after the reset")
+    return case
+
+
+def case_warp_lost_row():
+    """Every scan tile of one row sent a beat short, then the next tag. The lost row costs its tiles and the
+    fits and warps that need it, and the block goes on with the next row."""
+    lane = 3
+    lost = 6
+    case = Case("warp_lost_row", 700000)
+    scene = scenes.textured_scene(seed=15)
+    case.power_on()
+    case.start({"LANE_TILES": lane, "SWEEPS": 1})
+    case.send(frames(scene, range(0, lost), lane))
+
+    # the model needs the next row's first scan tile ahead of C(6, 2), which it releases
+    events = []
+    for col in range(lane):
+        events += scan_tile(scene, lost, col)[:127]
+    for col in range(lane - 1):
+        events += correlation_window(scene, lost, col) + warp_window(scene, lost - 3, col)
+    events += scan_tile(scene, lost + 1, 0)
+    events += correlation_window(scene, lost, lane - 1) + warp_window(scene, lost - 3, lane - 1)
+    events += frame(scene, lost + 1, lane)[128:]
+    case.send(events)
+    require(case.block.errors & 0x34 == 0x34 and case.block.last_row_start == lost + 1, "row 6 lost")
+    case.send(frames(scene, range(lost + 2, lost + 8), lane))
+    case.drain()
+    warped = sorted({(tag >> 5) & 0x3FF for _, _, tag in case.block.wr_beats})
+    require(warped == [2, lost + 3, lost + 4], "warped rows %s" % warped)
+    return case
+
+
+def case_lane_cfg_reset():
+    """A cfg_clk reset alone in mid-traffic at four tiles a row. The block goes on at that width while
+    LANE_TILES reads 32, so every warped tile of a whole-pixel shift equals its scan tile."""
+    lane = 4
+    config = {"LANE_TILES": lane, "SWEEPS": 1}
+    case = Case("lane_cfg_reset", 700000)
+    scene = scenes.PeriodicScene((1, 0), seed=15)
+    case.power_on()
+    case.segment()
+    for register, value in config.items():
+        case.write(register, value)
+    case.reset("clk", 4)
+    case.start({})
+    case.send(frames(scene, range(0, 6), lane))
+
+    # 4 cfg_clk cycles while the West streams go on
+    case.wait_count("st", case.segment_beats("st"))
+    case.reset("cfg", 8)
+    case.read("LANE_TILES", 32)
+    case.read("SWEEPS", model.DEFAULTS["SWEEPS"])
+    case.send(frames(scene, range(6, 10), lane))
+    case.drain()
+
+    # the reset may land anywhere in frames 5 and 6, which changes nothing that comes out
+    for split in (5, 7):
+        block = model.Block()
+        block.run([scenes.register_write(register, value) for register, value in config.items()])
+        block.reset("clk")
+        block.run(scenes.lane_events(scene, range(0, split), lane))
+        block.reset("cfg")
+        block.run(scenes.lane_events(scene, range(split, 10), lane, with_preamble=False))
+        require(block.expected() == case.block.expected() and block.counters() == case.block.counters(),
+                "cfg_clk reset after frame %d" % (split - 1))
+
+    nodes = [model.unpack_mn(word) for _, word in case.block.mn_beats]
+    require({node[:2] for node in nodes} == {(256, 0)} and {node[3] for node in nodes} == set(range(lane)),
+            "mesh nodes (256, 0), four a row")
+    beats = case.block.wr_beats
+    require(len(beats) == 5 * lane * 128, "five warped rows")
+    for index in range(0, len(beats), 128):
+        _, row, col = model.split_tag(beats[index][2])
+        pixels = model.beats_to_pixels([data for _, data, _ in beats[index:index + 128]], 32)
+        require(np.array_equal(pixels, scene.scan_tile(row, col)), "warped tile (%d, %d)" % (row, col))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "reset_clk": case_reset_clk,
@@ -915,6 +1039,9 @@ CASES = {
     "lane_one": case_lane_one,
     "normalizer": case_normalizer,
     "buffers": case_buffers,
+    "warp_reset": case_warp_reset,
+    "warp_lost_row": case_warp_lost_row,
+    "lane_cfg_reset": case_lane_cfg_reset,
 }
 
 
