@@ -124,6 +124,8 @@ module copper_dme #(
   logic [63:0] ww_rd_data;
   logic [3:0]  loader_error;
   logic [1:0]  loader_drop;
+  logic        tile_start;
+  logic        rw_warp_held;
 
   dme_loader u_loader (
     .clk(clk),
@@ -166,6 +168,8 @@ module copper_dme #(
     .ww_rd_buf(ww_rd_buf),
     .ww_rd_addr(ww_rd_addr),
     .ww_rd_data(ww_rd_data),
+    .tile_start(tile_start),
+    .rw_warp_held(rw_warp_held),
     .err_event(loader_error),
     .drop_inc(loader_drop)
   );
@@ -310,6 +314,7 @@ module copper_dme #(
     .ww_tag0(ww_tag0),
     .ww_tag1(ww_tag1),
     .ww_order(ww_order),
+    .rw_warp_held(rw_warp_held),
     .ww_release(ww_release),
     .ww_rd_en(ww_rd_en),
     .ww_rd_buf(ww_rd_buf),
@@ -417,6 +422,7 @@ module copper_dme #(
     .cfg_quality_min(cfg_quality_min),
     .cfg_outlier_max(cfg_outlier_max),
     .cfg_mag_floor(cfg_mag_floor),
+    .tile_start(tile_start),
     .err_event({warp_error, pair_drop, loader_error}),
     .tile_done(tile_done),
     .clamp_inc(clamp_inc),

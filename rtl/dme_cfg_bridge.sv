@@ -24,6 +24,7 @@ module dme_cfg_bridge (
   output logic [31:0] cfg_mag_floor,
 
   // EVENTS AND STATUS FROM THE UNITS
+  input  logic        tile_start,
   input  logic [5:0]  err_event,
   input  logic        tile_done,
   input  logic        clamp_inc,
@@ -78,16 +79,35 @@ module dme_cfg_bridge (
     end
   end
 
+  // LANE WIDTH
+  // The lane width is held from the first tile after a clk reset until the next one, through writes and a
+  // cfg_clk reset alone, because a wider lane would read mesh columns that no fit of this run wrote.
+  logic lane_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_held <= 1'b0;
+    end else if (tile_start) begin
+      lane_held <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_lane_tiles <= 6'd32;
+    end else if (shadow_load && !lane_held && !tile_start) begin
+      cfg_lane_tiles <= cfg_xing_lane_tiles;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_lambda <= 12'd1024;
       cfg_sweeps <= 7'd32;
       cfg_quality_min <= 16'd1024;
       cfg_outlier_max <= 16'd512;
       cfg_mag_floor <= 32'd64;
     end else if (shadow_load) begin
-      cfg_lane_tiles <= cfg_xing_lane_tiles;
       cfg_lambda <= cfg_xing_lambda;
       cfg_sweeps <= cfg_xing_sweeps;
       cfg_quality_min <= cfg_xing_quality_min;

@@ -50,6 +50,10 @@ module dme_loader (
   input  logic [7:0]  ww_rd_addr,
   output logic [63:0] ww_rd_data,
 
+  // STALL AND START
+  output logic        tile_start,    // a tile starts on either stream
+  output logic        rw_warp_held,  // rw_ waits on a warp buffer, no correlation window is buffered
+
   // EVENTS
   output logic [3:0]  err_event,   // st sequence, rw sequence, st length, rw length
   output logic [1:0]  drop_inc     // st, rw
@@ -85,6 +89,8 @@ module dme_loader (
   logic [14:0] st_wr_tag;
   logic        st_seq_error;
   logic        st_length_error;
+  logic        st_tile_start;
+  logic        st_held_unused;     // the scan stream waits only on the engine
 
   logic        rw_wr_en;
   logic        rw_wr_pass;
@@ -95,6 +101,8 @@ module dme_loader (
   logic [14:0] rw_wr_tag;
   logic        rw_seq_error;
   logic        rw_length_error;
+  logic        rw_tile_start;
+  logic        rw_held;
 
   dme_loader_framer #(
     .BEATS(128),
@@ -113,6 +121,8 @@ module dme_loader (
     .free_c(st_free),
     .free_w(2'b00),
     .busy(st_busy),
+    .tile_start(st_tile_start),
+    .held(st_held_unused),
     .wr_en(st_wr_en),
     .wr_pass(st_wr_pass_unused),
     .wr_buf(st_wr_buf),
@@ -141,6 +151,8 @@ module dme_loader (
     .free_c(rw_free),
     .free_w(ww_free),
     .busy(rw_busy),
+    .tile_start(rw_tile_start),
+    .held(rw_held),
     .wr_en(rw_wr_en),
     .wr_pass(rw_wr_pass),
     .wr_buf(rw_wr_buf),
@@ -151,6 +163,9 @@ module dme_loader (
     .seq_error(rw_seq_error),
     .length_error(rw_length_error)
   );
+
+  assign tile_start = st_tile_start | rw_tile_start;
+  assign rw_warp_held = rw_held & rw_wr_pass & ~(|rw_full);
 
   // WW WRITE STAGE
   // The WW macros sit two macro rows away from the West pins, so their writes get a register of their own.

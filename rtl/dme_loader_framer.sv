@@ -18,6 +18,8 @@ module dme_loader_framer #(
   input  logic [1:0]           free_c,     // pass 0 pair
   input  logic [1:0]           free_w,     // pass 1 pair
   output logic                 busy,
+  output logic                 tile_start,
+  output logic                 held,       // the head starts a tile and finds no free buffer
 
   output logic                 wr_en,
   output logic                 wr_pass,
@@ -231,7 +233,11 @@ module dme_loader_framer #(
     end
   end
 
+  // STALL
+  assign held = head_valid & ~(SPLIT & phase) & tag_seen & ~same_tag & (mode != MODE_FILL) & (head_free == 2'b00);
+
   // WRITE REQUEST
+  assign tile_start = start;
   assign wr_pass = head_pass;
   assign wr_buf = start ? ~head_free[0] : fill_buf;
   assign wr_tag = last_tag[14:0];

@@ -12,6 +12,7 @@ module dme_warp (
   input  logic [14:0]     ww_tag0,
   input  logic [14:0]     ww_tag1,
   input  logic            ww_order,
+  input  logic            rw_warp_held,
   output logic [1:0]      ww_release,
   output logic            ww_rd_en,
   output logic            ww_rd_buf,
@@ -86,9 +87,14 @@ module dme_warp (
   logic       decide;
   logic       rows_valid;
 
+  // A window also goes to its decision when rw_ waits on a warp buffer and no correlation window is left to
+  // start a row, because no later row start can then come.
+  logic       row_started;
+
   assign tile_row = tile_tag_q[14:5];
   assign row_distance = last_row_start - tile_row - 10'd2;
-  assign decide = last_row_start_valid && row_distance != 10'd0 && !row_distance[9] && !fit_busy;
+  assign row_started = last_row_start_valid && row_distance != 10'd0 && !row_distance[9];
+  assign decide = (row_started || rw_warp_held) && !fit_busy;
 
   always_comb begin
     rows_valid = 1'b1;
