@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# The base revision signs off at 7.8125 ns; CLK_PERIOD_NS = 7.52 gives the ECO target, which repair aims at.
+# The base revision signs off at 7.8125 ns, and the layout's repair works to it. Synthesis and the ECO
+# rounds set CLK_PERIOD_NS to 7.52 ns.
 if {[info exists ::env(CLK_PERIOD_NS)]} {
   set clk_period $::env(CLK_PERIOD_NS)
 } else {
