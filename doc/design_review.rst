@@ -173,9 +173,13 @@ Second round
        behind them. The block stops.
      - high
      - The warp decides on a window once a tile of a row later than R'+2 has
-       started and no fit is pending. A window without its three mesh rows is
-       consumed, sends nothing, sets ERRORS b5 and counts a drop.
-     - ``reset_clk`` (windows without a mesh consumed and flagged, ``irq``)
+       started and no fit is pending, or, with no fit pending, once ``rw_``
+       waits on a full WW pair and no correlation window is buffered. A
+       window without its three mesh rows is consumed, sends nothing, sets
+       ERRORS b5 and counts a drop.
+     - ``reset_clk`` (windows without a mesh consumed and flagged, ``irq``),
+       ``warp_reset`` (``clk`` reset while ``wr_`` holds both WW buffers),
+       ``warp_lost_row`` (every scan tile of a row cut short)
    * - S2
      - A scan tile dropped for its length leaves the engine pairing each
        scan tile with the previous column's window. Every later tile of the
@@ -288,11 +292,11 @@ the RTL of its unit was final.
      - A larger LANE_TILES without a ``clk`` reset makes the warp and the
        ``mn_`` reader use FM columns that no fit wrote.
      - medium
-     - No change in the RTL. LANE_TILES is changed only after a ``clk``
-       reset, before the first tile.
-     - testbench check in every run (a tile that starts with LANE_TILES
-       other than at the first tile after the last ``clk`` reset fails),
-       ``lane_one`` (lane widened from 1 to 3 tiles after a ``clk`` reset)
+     - The ``clk`` side takes LANE_TILES only until the first tile after a
+       ``clk`` reset and holds it until the next one, so neither a later write
+       nor a ``cfg_clk`` reset alone changes the width of a running lane.
+     - ``lane_one`` (lane widened from 1 to 3 tiles after a ``clk`` reset),
+       ``lane_cfg_reset`` (``cfg_clk`` reset alone in a lane of 4 tiles)
    * - M6
      - The warp interpolated between mesh rows over 32 lines, but tile rows
        are 64 lines apart, so the y gradient of the displacement was applied

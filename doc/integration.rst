@@ -122,7 +122,12 @@ Resets
 A reset of one domain alone is safe. After a ``clk`` reset the configuration
 written over AXI4-Lite is kept and reloaded into the ``clk`` side, and AXI
 writes wait until the ``clk`` domain is alive again. After a ``cfg_clk`` reset
-the registers return to their reset values while the stream side goes on.
+the registers return to their reset values while the stream side goes on,
+and tiles and fits that start afterwards use those values, except the lane
+width. The stream side keeps the lane width it took after the last ``clk``
+reset while LANE_TILES reads 32. Software that runs a lane narrower than 32
+writes its configuration again, LANE_TILES included, before the next ``clk``
+reset, which would otherwise widen the lane to 32.
 
 Port budgets
 ============

@@ -371,12 +371,20 @@ shift is missing from RS and enters the mesh fit as a rejected node. The next
 pairing decision follows two cycles after a release, and a tile start after a
 release comes 2 cycles later than it would have.
 
-The warp decides on a warp window W(R', c) once the engine has started a tile
-of a row later than R'+2 and no fit is pending or running. If mesh rows R'−1,
-R' and R'+1 are all committed and still held in the FM ring, it warps the
-window. Otherwise it takes the
-window, sends nothing on ``wr_``, sets the warp-drop error bit and counts one
-drop.
+The warp takes the warp windows in arrival order. It decides on W(R', c) when
+no fit is pending or running and either the engine has started a tile of a
+row later than R'+2, or ``rw_`` waits with the first beat of a warp window
+while both warp buffers are full and neither correlation-window buffer holds
+a window. In the second case no later row can start until the warp lets
+``rw_`` go on. If mesh rows R'−1, R' and R'+1 are all committed and still
+held in the FM ring, it warps the window. Otherwise it takes the window,
+sends nothing on ``wr_``, sets the warp-drop error bit and counts one drop.
+
+A fit runs at each row start. A frame in which no tile starts therefore runs
+no fit, so its mesh row R−2 is not committed, and every fit whose three rows
+include a row without a started tile is skipped. The warp windows that need
+those mesh rows are dropped, and the block goes on from the next row that
+starts, as after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -536,10 +544,14 @@ Every response is OKAY. Fields not listed read 0.
      - 0
      - [9:0] last committed mesh row, bit 16 valid
 
-LANE_TILES should be changed only after a ``clk`` reset and before the first
-tile that follows it. Mesh columns at or beyond the
-old lane width are never written by a fit, so a wider lane would read FM
-words that no fit wrote.
+The ``clk`` side takes LANE_TILES with the rest of the configuration only
+until the loader starts its first tile after a ``clk`` reset, and holds it
+from then until the next ``clk`` reset. Mesh columns at or beyond the lane
+width are never written by a fit, so a wider lane would read FM words that
+no fit wrote. A new width is written after a ``clk`` reset and before the
+first tile, or written at any time and applied by the next ``clk`` reset.
+After a ``cfg_clk`` reset alone LANE_TILES reads 32 while the block keeps its
+width, so software writes it again before the next ``clk`` reset.
 
 ``irq`` is registered and follows OR(ERRORS & IRQ_ENABLE) one ``cfg_clk``
 cycle later. It stays high until every enabled bit is cleared or disabled.
@@ -572,8 +584,9 @@ Configuration crossing
 
 Each write to LANE_TILES, LAMBDA, SWEEPS, QUALITY_MIN, OUTLIER_MAX or
 MAG_FLOOR flips a toggle, also when the value is unchanged. The ``clk`` side
-sees the change, copies the whole configuration into its shadow at the first
-``clk`` edge after the write handshake, and returns the toggle as the
+sees the change, copies the configuration into its shadow at the first
+``clk`` edge after the write handshake (LANE_TILES only until the first tile
+after a ``clk`` reset, see *Register map*), and returns the toggle as the
 acknowledgement. The ``clk`` units read the shadow only at their own start
 points, so a tile or fit never uses a mix of old and new values:
 
@@ -672,6 +685,7 @@ outcome are fixed as follows. None of them loses data.
    * - configuration write while tiles are in flight
      - the unit's start point
      - The new value takes effect from the next tile or fit of each unit.
+       A new LANE_TILES waits for the next ``clk`` reset.
    * - AXI write while ``clk`` is in reset
      - the reset
      - ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
@@ -685,7 +699,8 @@ outcome are fixed as follows. None of them loses data.
    * - ``cfg_rst_n`` during a configuration write
      - the reset
      - After release the register and the ``clk`` shadow both hold the reset
-       value, whichever ``clk`` edge the reset met.
+       value, whichever ``clk`` edge the reset met. The lane width held since
+       the first tile after the last ``clk`` reset is kept.
    * - ``rst_n`` during a configuration write
      - the write
      - After release the shadow holds the written value, because it is

@@ -237,6 +237,12 @@ A reset of ``cfg_clk`` alone has these effects:
   shadow of the configuration follows the register file, so tiles and fits
   that start after the reset use the reset values. A tile or fit in flight
   keeps the values it sampled at its start.
+- The lane width is the exception. The ``clk`` side takes LANE_TILES only
+  until the loader starts its first tile after a ``clk`` reset, and holds it
+  from then until the next ``clk`` reset. A lane narrower than 32 therefore
+  keeps its width while LANE_TILES reads 32, and software writes LANE_TILES
+  again before the next ``clk`` reset, which would otherwise widen the lane
+  to 32.
 - Error events raised in ``clk`` while ``cfg_clk`` is in reset are not
   recorded. The counters keep counting and read their live values afterwards.
 - No counter clear is raised, whatever state the clear toggle was in.
@@ -801,10 +807,12 @@ Warp
 ----
 
 The warp handles W(R', c) once the engine's latest row-start row is later than
-R'+2 (modulo 1,024, signed) and no fit is pending or running. It warps the
-window if FM rows R'−1, R' and R'+1 are all valid (the slot holds that row
-number and its valid bit). Otherwise it consumes the window, sends nothing and
-counts a drop. The mesh node of tile (r, c) sits at tile-local pixel
+R'+2 (modulo 1,024, signed) and no fit is pending or running. With no fit
+pending or running it also handles the window when the loader reports that
+``rw_`` waits on a warp buffer while both RW buffers are empty, because no row
+can then start before a WW buffer is freed. It warps the window if FM rows
+R'−1, R' and R'+1 are all valid (the slot holds that row number and its valid
+bit). Otherwise it consumes the window, sends nothing and counts a drop. The mesh node of tile (r, c) sits at tile-local pixel
 (16, 16). For output pixel (y, x) of the tile, with y and x in 0 to 31:
 
 ::
