@@ -483,6 +483,8 @@ Every response is OKAY. Fields not listed read 0.
      - RW
      - 32
      - [6:0] relaxation sweeps K. With 0 the start values are committed.
+       At ``N_MESH_UNITS`` = 1, as built, K up to 86 keeps the 6,400-cycle
+       tile budget and K up to 125 the 207,500-cycle row budget.
    * - 0x014
      - QUALITY_MIN
      - RW
@@ -502,8 +504,12 @@ Every response is OKAY. Fields not listed read 0.
      - STATUS
      - RO
      - 0
-     - bit 0 ``clk`` alive, bit 1 fit busy, bit 2 engine busy, bit 3 warp
-       busy. Live copy from ``clk``.
+     - bit 0 ``clk`` alive. Bit 1 fit busy, while a fit is pending,
+       deferred or running. Bit 2 engine busy, while a tile is in the
+       engine's passes or its surface is still streaming into the peak
+       fitter (full buffers that wait for a partner do not count). Bit 3
+       warp busy, while the warp holds a window it has taken, decided or
+       not, or warped beats wait to be sent. Live copy from ``clk``.
    * - 0x024
      - ERRORS
      - RW1C
@@ -674,14 +680,22 @@ outcome are fixed as follows. None of them loses data.
      - The new value takes effect from the next tile or fit of each unit.
    * - AXI write while ``clk`` is in reset
      - the reset
-     - ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
+     - ``cfg_clk`` sees ``clk_alive`` fall a cycle late, so a write can
+       still complete at the first two ``cfg_clk`` edges after edge 3 of the
+       ``clk`` reset (section *Reset at the ports*). After that
+       ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
        domain is alive again, and the write then completes normally.
-       Nothing is lost and no error is returned.
+       Nothing is lost and no error is returned. The ``clk`` shadow is
+       re-loaded from the register file at release, and the reset clears
+       the counters, so a counter clear taken at those edges adds
+       nothing.
    * - AXI read while ``clk`` is in reset
      - the read
-     - It is served. STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
-       ROW_STATUS read their reset values, and the configuration registers
-       and ERRORS read what they hold.
+     - It is served. From the second ``cfg_clk`` edge after edge 3 of the
+       ``clk`` reset on, STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
+       ROW_STATUS read their reset values. A read at the first ``cfg_clk``
+       edge after edge 3 still returns the values from before the reset.
+       The configuration registers and ERRORS read what they hold.
    * - ``cfg_rst_n`` during a configuration write
      - the reset
      - After release the register and the ``clk`` shadow both hold the reset

@@ -107,17 +107,50 @@ configuration) measures:
 The row takes exactly 32 tile periods, so the mesh fit, the warp and the
 East ports never stalled the engine.
 
-The mesh fit and the warp run beside the next row's tiles and never stall the
-transform engine. The warp of row R−3 can start only after the fit of frame R
-ends, so 32 warps at the 6,000-cycle limit end about 6,560 + 32 x 6,000 =
-198,560 cycles into the frame, about 8,900 cycles inside the row budget. At
-their bound of 4,171 cycles they end after about 140,000 cycles.
+The mesh fit and the warp run beside the next row's tiles. The warp of row
+R−3 can start only after the fit of frame R ends, so at K = 32 the 32 warps
+at the 6,000-cycle limit end about 6,560 + 32 x 6,000 = 198,560 cycles into
+the frame, about 8,900 cycles inside the row budget. At their bound of 4,171
+cycles they end after about 140,000 cycles.
 
 While the fit runs, the two warp buffers hold W(R−3, 0) and W(R−3, 1), and
 ``rw_`` waits at W(R−3, 2) until the first warp ends, about 8,000 cycles into
-the frame. By then C(R, 2) has arrived, and the engine does not need C(R, 3)
-before its fourth tile, at about 18,700 cycles, so the correlation pass never
-waits on the warp pass.
+the frame at K = 32. By then C(R, 2) has arrived, and the engine does not need
+C(R, 3) before its fourth tile, at about 18,700 cycles, so the correlation
+pass does not wait on the warp pass.
+
+At one mesh unit every sweep adds 192 cycles to the fit. Above K = 86 the
+first warp ends so late that C(R, 3), queued behind W(R−3, 2) on ``rw_``,
+reaches the engine after it is needed, and the fourth tile of every row starts
+late. With L = 32, every stream valid and every ready high, the testbench
+measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - K
+     - ``tile_cycles``
+     - ``row_cycles``
+   * - 86 and below
+     - 6,246
+     - 199,872
+   * - 88
+     - 6,611
+     - 200,237
+   * - 100
+     - 8,915
+     - 202,541
+   * - 124
+     - 13,523
+     - 207,149
+   * - 127
+     - 14,099
+     - 207,725
+
+From K = 88 on, each further sweep adds 192 cycles to both figures. At one
+unit the tile budget therefore holds up to K = 86 and the row budget up to
+K = 125. Four mesh units keep K = 127 at 6,246 and 199,872 cycles.
 
 The streams are lightly loaded. Per tile the frame store sends 128 beats on
 ``st_`` (256 cycles at one beat every two cycles) and 400 on ``rw_`` (a
@@ -217,10 +250,17 @@ A reset of ``clk`` alone has these effects:
 - The counters TILE_COUNT, CLAMP_COUNT and DROP_COUNT, which live in
   ``clk``, read 0 afterwards.
 - The register file keeps every configuration value and every sticky error
-  bit. A read of a ``clk``-sourced status register during the reset returns
-  that register's reset value.
+  bit. From the second ``cfg_clk`` edge after edge 3 of the reset (the third
+  ``clk`` edge that samples ``rst_n`` low) on, a read of a ``clk``-sourced
+  status register during the reset returns that register's reset value. A
+  read at the first ``cfg_clk`` edge after edge 3 still returns the value
+  from before the reset, because the ``cfg_clk`` copy is a cycle behind.
 - AXI writes are held off until ``clk_alive`` is seen again in ``cfg_clk``.
-  Reads are served throughout.
+  Its fall is seen a cycle late, so a write can still complete at the first
+  two ``cfg_clk`` edges after edge 3. Nothing is lost. The shadow is
+  re-loaded from the register file at release, and a counter clear taken
+  then adds nothing to the reset's own clear of the counters. Reads are
+  served throughout.
 - In its first cycle after release the ``clk`` side copies the whole
   configuration from the register file, so the first tile uses the values
   last written.
@@ -737,11 +777,23 @@ the warp.
    three-row state is kept for step 5 of the next fit.
 
 The weights of the existing neighbours add up to 1 − λ. In Q12 the sum
-w·nn + λ is exactly 4096 at the default λ and within 1 of it otherwise, so a
-uniform shift below 8 pixels (2,048) stays exactly uniform at every node, the
-lane's edges included. A larger uniform shift with another λ drifts by a few
-LSB over the sweeps (λ = 2048 and d = 4000 give 4001 after 32 sweeps), which
-the warp's clamp at 4 pixels makes harmless. Only the 16x12
+w·nn + λ is exactly 4096 at the default λ. It is 4,098 at a node with nn = 4
+when λ ≡ 2 (mod 4), which holds for 1,024 of the 4,096 values, and within 1
+of 4096 in every other case.
+
+For the other 3,072 values of λ a uniform shift below 8 pixels (2,048) stays
+exactly uniform at every node, the lane's edges included, and a larger one can
+drift over the sweeps, by a few LSB at large λ (λ = 2048 and d = 4000 give
+4001 after 32 sweeps) and by more at small λ (λ = 5 and d = 4000 give 4032).
+For λ ≡ 2 (mod 4) a uniform shift stays exact only from −1,024 to 1,023.
+Outside that range it moves away from zero at the interior nodes, and the
+drift spreads to the rest of the mesh over the sweeps. At λ = 2, d = 1,024
+gives 1,025 at the interior nodes after one sweep and 1,039 to 1,040 at every
+node after 32 sweeps. These drifts occur only at shifts of 4 pixels or more,
+so the warp's clamp keeps them out of the warped tile, but the nodes on
+``mn_`` carry them.
+
+Only the 16x12
 multiply by the west value, the add of P and the rounding lie on the loop from
 one node to its east neighbour, which closes in two cycles.
 
