@@ -275,7 +275,9 @@ The frame store sends one frame per tile row R:
 
 The warp windows of a frame are those of row R−3, the newest row whose mesh
 and both neighbouring mesh rows are final in frame R. With this order neither
-pass waits on the other in steady state. Rows count modulo 1,024 throughout.
+pass waits on the other in steady state, as long as the fit of a frame ends in
+time (up to K = 86 at one mesh unit, *Copper-DME specification*, *Rates and
+cycle budgets*). Rows count modulo 1,024 throughout.
 The ``st_`` port takes at most one beat every two cycles (the scan buffers
 are 32 bits wide) and ``rw_`` one beat a cycle.
 
