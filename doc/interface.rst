@@ -275,7 +275,9 @@ The frame store sends one frame per tile row R:
 
 The warp windows of a frame are those of row R−3, the newest row whose mesh
 and both neighbouring mesh rows are final in frame R. With this order neither
-pass waits on the other in steady state. Rows count modulo 1,024 throughout.
+pass waits on the other in steady state, as long as the fit of a frame ends in
+time (up to K = 86 at one mesh unit, *Copper-DME specification*, *Rates and
+cycle budgets*). Rows count modulo 1,024 throughout.
 The ``st_`` port takes at most one beat every two cycles (the scan buffers
 are 32 bits wide) and ``rw_`` one beat a cycle.
 
@@ -371,12 +373,20 @@ shift is missing from RS and enters the mesh fit as a rejected node. The next
 pairing decision follows two cycles after a release, and a tile start after a
 release comes 2 cycles later than it would have.
 
-The warp decides on a warp window W(R', c) once the engine has started a tile
-of a row later than R'+2 and no fit is pending or running. If mesh rows R'−1,
-R' and R'+1 are all committed and still held in the FM ring, it warps the
-window. Otherwise it takes the
-window, sends nothing on ``wr_``, sets the warp-drop error bit and counts one
-drop.
+The warp takes the warp windows in arrival order. It decides on W(R', c) when
+no fit is pending or running and either the engine has started a tile of a
+row later than R'+2, or ``rw_`` waits with the first beat of a warp window
+while both warp buffers are full and neither correlation-window buffer holds
+a window. In the second case no later row can start until the warp lets
+``rw_`` go on. If mesh rows R'−1, R' and R'+1 are all committed and still
+held in the FM ring, it warps the window. Otherwise it takes the window,
+sends nothing on ``wr_``, sets the warp-drop error bit and counts one drop.
+
+A fit runs at each row start. A frame in which no tile starts therefore runs
+no fit, so its mesh row R−2 is not committed, and every fit whose three rows
+include a row without a started tile is skipped. The warp windows that need
+those mesh rows are dropped, and the block goes on from the next row that
+starts, as after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +493,8 @@ Every response is OKAY. Fields not listed read 0.
      - RW
      - 32
      - [6:0] relaxation sweeps K. With 0 the start values are committed.
+       At ``N_MESH_UNITS`` = 1, as built, K up to 86 keeps the 6,400-cycle
+       tile budget and K up to 125 the 207,500-cycle row budget.
    * - 0x014
      - QUALITY_MIN
      - RW
@@ -502,8 +514,12 @@ Every response is OKAY. Fields not listed read 0.
      - STATUS
      - RO
      - 0
-     - bit 0 ``clk`` alive, bit 1 fit busy, bit 2 engine busy, bit 3 warp
-       busy. Live copy from ``clk``.
+     - bit 0 ``clk`` alive. Bit 1 fit busy, while a fit is pending,
+       deferred or running. Bit 2 engine busy, while a tile is in the
+       engine's passes or its surface is still streaming into the peak
+       fitter (full buffers that wait for a partner do not count). Bit 3
+       warp busy, while the warp holds a window it has taken, decided or
+       not, or warped beats wait to be sent. Live copy from ``clk``.
    * - 0x024
      - ERRORS
      - RW1C
@@ -536,10 +552,14 @@ Every response is OKAY. Fields not listed read 0.
      - 0
      - [9:0] last committed mesh row, bit 16 valid
 
-LANE_TILES should be changed only after a ``clk`` reset and before the first
-tile that follows it. Mesh columns at or beyond the
-old lane width are never written by a fit, so a wider lane would read FM
-words that no fit wrote.
+The ``clk`` side takes LANE_TILES with the rest of the configuration only
+until the loader starts its first tile after a ``clk`` reset, and holds it
+from then until the next ``clk`` reset. Mesh columns at or beyond the lane
+width are never written by a fit, so a wider lane would read FM words that
+no fit wrote. A new width is written after a ``clk`` reset and before the
+first tile, or written at any time and applied by the next ``clk`` reset.
+After a ``cfg_clk`` reset alone LANE_TILES reads 32 while the block keeps its
+width, so software writes it again before the next ``clk`` reset.
 
 ``irq`` is registered and follows OR(ERRORS & IRQ_ENABLE) one ``cfg_clk``
 cycle later. It stays high until every enabled bit is cleared or disabled.
@@ -572,8 +592,9 @@ Configuration crossing
 
 Each write to LANE_TILES, LAMBDA, SWEEPS, QUALITY_MIN, OUTLIER_MAX or
 MAG_FLOOR flips a toggle, also when the value is unchanged. The ``clk`` side
-sees the change, copies the whole configuration into its shadow at the first
-``clk`` edge after the write handshake, and returns the toggle as the
+sees the change, copies the configuration into its shadow at the first
+``clk`` edge after the write handshake (LANE_TILES only until the first tile
+after a ``clk`` reset, see *Register map*), and returns the toggle as the
 acknowledgement. The ``clk`` units read the shadow only at their own start
 points, so a tile or fit never uses a mix of old and new values:
 
@@ -672,20 +693,30 @@ outcome are fixed as follows. None of them loses data.
    * - configuration write while tiles are in flight
      - the unit's start point
      - The new value takes effect from the next tile or fit of each unit.
+       A new LANE_TILES waits for the next ``clk`` reset.
    * - AXI write while ``clk`` is in reset
      - the reset
-     - ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
+     - ``cfg_clk`` sees ``clk_alive`` fall a cycle late, so a write can
+       still complete at the first two ``cfg_clk`` edges after edge 3 of the
+       ``clk`` reset (section *Reset at the ports*). After that
+       ``axil_awready`` and ``axil_wready`` stay low until the ``clk``
        domain is alive again, and the write then completes normally.
-       Nothing is lost and no error is returned.
+       Nothing is lost and no error is returned. The ``clk`` shadow is
+       re-loaded from the register file at release, and the reset clears
+       the counters, so a counter clear taken at those edges adds
+       nothing.
    * - AXI read while ``clk`` is in reset
      - the read
-     - It is served. STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
-       ROW_STATUS read their reset values, and the configuration registers
-       and ERRORS read what they hold.
+     - It is served. From the second ``cfg_clk`` edge after edge 3 of the
+       ``clk`` reset on, STATUS, TILE_COUNT, CLAMP_COUNT, DROP_COUNT and
+       ROW_STATUS read their reset values. A read at the first ``cfg_clk``
+       edge after edge 3 still returns the values from before the reset.
+       The configuration registers and ERRORS read what they hold.
    * - ``cfg_rst_n`` during a configuration write
      - the reset
      - After release the register and the ``clk`` shadow both hold the reset
-       value, whichever ``clk`` edge the reset met.
+       value, whichever ``clk`` edge the reset met. The lane width held since
+       the first tile after the last ``clk`` reset is kept.
    * - ``rst_n`` during a configuration write
      - the write
      - After release the shadow holds the written value, because it is
