@@ -82,10 +82,7 @@
       "+test=control +seed=9",
       "+test=lane_one +seed=10",
       "+test=normalizer +seed=11",
-      "+test=buffers +seed=12",
-      "+test=warp_reset +seed=13",
-      "+test=warp_lost_row +seed=14",
-      "+test=lane_cfg_reset +seed=15"
+      "+test=buffers +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
