@@ -1,5 +1,15 @@
 related_clocks = [["clk", "cfg_clk"]]
 
+# BENCH RUNS BEYOND THE TWELVE
+# The design's bench holds twelve runs, sign-off's most; these three runs of the same testbench cover the
+# warp's decision when rw_ can no longer move and the lane width held through a cfg_clk reset.
+[[extra_bench]]
+top = "copper_dme_tb"
+files = ["tb/dme_tb_source.sv", "tb/dme_tb_sink.sv", "tb/dme_tb_axi_master.sv", "tb/dme_tb_monitor.sv",
+         "tb/copper_dme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=warp_reset +seed=13", "+test=warp_lost_row +seed=14", "+test=lane_cfg_reset +seed=15"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -52,14 +52,21 @@ echo "$here/survivor_monitor.sv" >> "$out/files.f"
 sed -i "s#^\([^/]\)#$root/\1#" "$out/files.f"
 
 # RUN LIST
-# One line a run: name, seed, plusargs. The self-test runs the control case alone with the S3 taint inverted.
+# One line a run: name, seed, plusargs, from the design's bench and the extra runs of the same testbench in the
+# sign-off configuration. The self-test runs the control case alone with the S3 taint inverted.
 if [ $self_test = 1 ]; then
   echo "control 9 +test=control +seed=9 +survivor_self_test" > "$out/runs.txt"
 else
-  python3 - "$root/design.json" > "$out/runs.txt" <<'PY'
-import json, sys
+  python3 - "$root/design.json" "$root/signoff/copper_dme_common.toml" > "$out/runs.txt" <<'PY'
+import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
-for plusargs in design["bench"]["plusargs"]:
+runs = list(design["bench"]["plusargs"])
+with open(sys.argv[2], "rb") as config:
+    for bench in tomllib.load(config).get("extra_bench", []):
+        if bench["top"] != design["bench"]["top"]:
+            sys.exit("extra bench %s is not the design's testbench" % bench["top"])
+        runs += bench["plusargs"]
+for plusargs in runs:
     words = dict(word[1:].split("=", 1) for word in plusargs.split())
     print(words["test"], words.get("seed", "1"), plusargs)
 PY
