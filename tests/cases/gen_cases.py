@@ -676,6 +676,29 @@ def case_stream_errors():
             [entry[:2] for entry in case.block.log if entry[0] == "drop"], "scan tile 512 rows on released")
     require(case.block.drop_count == drops + 1, "one pairing drop")
     case.drain()
+
+    # C(13, 0) and C(13, 2) cut short while st_ waits, so rw_ stands at W(10, 2) with C(13, 1) still buffered.
+    # Its row start is still to come, so the warp waits for the fit it brings and warps W(10, 0) and W(10, 1).
+    row = 13
+    events = correlation_window(scene, row, 0)[:150] + warp_window(scene, row - 3, 0)
+    events += correlation_window(scene, row, 1) + warp_window(scene, row - 3, 1)
+    events += correlation_window(scene, row, 2)[:150]
+    window = warp_window(scene, row - 3, 2)
+    case.send(events + window[:2])
+    require(len(case.block.warp_queue) == 2 and len(case.block.window_queue) == 1, "rw_ held at W(10, 2)")
+    case.go()
+    case.pause()
+    case.wait_count("rw", case.segment_beats("rw"))
+    case.wait(2000)
+    events = []
+    for col in range(lane):
+        events += scan_tile(scene, row, col)
+    case.send(events + window[2:])
+    case.send(frames(scene, range(row + 1, row + 4), lane))
+    case.go()
+    case.drain()
+    tags = {tag for _, _, tag in case.block.wr_beats}
+    require({model.make_tag(row - 3, col, True) for col in range(lane)} <= tags, "W(10, 0) to W(10, 2) warped")
     return case
 
 
@@ -978,28 +1001,6 @@ def case_warp_lost_row():
     warped = sorted({(tag >> 5) & 0x3FF for _, _, tag in case.block.wr_beats})
     require(warped == [2, lost + 3, lost + 4], "warped rows %s" % warped)
 
-    # C(14, 0) and C(14, 2) cut short while st_ waits, so rw_ stands at W(11, 2) with C(14, 1) still buffered.
-    # Its row start is still to come, so the warp waits for the fit it brings and warps W(11, 0) and W(11, 1).
-    row = lost + 8
-    events = correlation_window(scene, row, 0)[:150] + warp_window(scene, row - 3, 0)
-    events += correlation_window(scene, row, 1) + warp_window(scene, row - 3, 1)
-    events += correlation_window(scene, row, 2)[:150]
-    window = warp_window(scene, row - 3, 2)
-    case.send(events + window[:2])
-    require(len(case.block.warp_queue) == 2 and len(case.block.window_queue) == 1, "rw_ held at W(11, 2)")
-    case.go()
-    case.pause()
-    case.wait_count("rw", case.segment_beats("rw"))
-    case.wait(2000)
-    events = []
-    for col in range(lane):
-        events += scan_tile(scene, row, col)
-    case.send(events + window[2:])
-    case.send(frames(scene, range(row + 1, row + 4), lane))
-    case.go()
-    case.drain()
-    tags = {tag for _, _, tag in case.block.wr_beats}
-    require({model.make_tag(row - 3, col, True) for col in range(lane)} <= tags, "W(11, 0) to W(11, 2) warped")
     return case
 
 
