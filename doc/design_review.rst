@@ -11,8 +11,9 @@ are part of *Copper-DME specification* and *Copper-DME interface*.
 
 The last column names the testbench run or flow run that covers each
 finding. Runs of the top-level testbench are named by their test case. All
-twelve of them pass on the RTL with one mesh node unit in sign-off's bench
-check, which measures 99.6% of lines and 98.9% of branches covered. Write-queue
+fifteen of them pass on the RTL with one mesh node unit, twelve in sign-off's
+bench check and three as its extra bench. The twelve alone cover 99.6% of
+lines and 98.9% of branches. Write-queue
 overflow cannot be seen at the ports and is covered by assertions in the RTL
 instead.
 
@@ -131,7 +132,9 @@ First round
        SRAM clock pin's slew limit in run ``base-4``. With the shallower tree
        of run ``base-7`` the taps lie 0.61 to 1.07 ns ahead (four of twelve
        about 0.2 ns off the aim) and sign-off's hold checks pass with 481
-       hold buffers at the tree stage (+0.063 ns fast).
+       hold buffers at the tree stage (+0.063 ns fast). On the base laid out
+       again for RTL ``b69cda5`` (run ``base-11``) they lie 0.48 to 0.93 ns
+       ahead, and hold passes at +0.065 ns fast.
    * - R11
      - Fixed band heights of 180, 350 and 420 µm put band C at 60 to 70%
        local density while band A sits near 25%.
@@ -152,7 +155,8 @@ vertical tracks), the FFT feedback loop, the two-cycle mesh loop, the
 ``cfg_clk`` crossing paths, the static IR drop and the insertion cap
 (estimated at 2.4 to 2.9 ns, so the 2.7 ns target is tight). The tree built
 with buffers 250 µm apart reached 2.815 ns (run ``base-5``); with buffers
-550 µm apart it reaches 1.896 ns (run ``base-7``).
+550 µm apart it reaches 1.896 ns (run ``base-7``), and 1.981 ns on the base
+of run ``base-11``.
 
 Second round
 ============
@@ -202,7 +206,7 @@ Second round
        (``make check-reset-arcs``) times the arcs into the ports and the
        crossings at both corners, and proves that each register whose arc
        misses a port budget holds its reset value through D when the arc
-       fires (runs ``rarc-1``, ``rarc-4``). Scan shift is not judged.
+       fires (runs ``rarc-5``, ``rarc-6``). Scan shift is not judged.
    * - S4
      - The crossings between ``clk`` and ``cfg_clk`` are timed as
        single-period paths with aligned edges, but the plan put the

@@ -88,10 +88,10 @@ Inside the block each clock has its own tree from the south-edge centre, with
 an insertion delay of at most 3.0 ns at the slow corner to match the
 neighbouring blocks' trees. We build to 2.7 ns and keep 0.3 ns for clock-buffer
 sizing in the ECO rounds. On the slow corner's max-RC extraction the base
-reaches the ``clk`` registers in 1.543 to 1.896 ns, 0.804 ns under that build
-target, and in at most 0.881 ns at the fast corner (clock check of the base
-built at ``d81d10d``). The ``clk`` and ``cfg_clk`` trees are balanced to each
-other, their mean register latencies 0.061 ns apart at the slow corner (the
+reaches the ``clk`` registers in 1.608 to 1.981 ns, 0.719 ns under that build
+target, and in at most 0.915 ns at the fast corner (clock check of the base
+built at ``96187a7``). The ``clk`` and ``cfg_clk`` trees are balanced to each
+other, their mean register latencies 0.059 ns apart at the slow corner (the
 step of one balance buffer at the ``cfg_clk`` root). The SRAM clock pins take an early tap of the ``clk`` tree, about
 0.8 ns ahead of the registers, which the top does not see.
 
@@ -114,10 +114,10 @@ Resets
   resets act straight from the pins, on every register's asynchronous clear.
   The test program holds both resets still while it shifts: a reset pin's
   change reaches the outputs through the clear arcs later than a shift
-  cycle's output budget (7.414 ns late at the slow corner, run ``rarc-1``).
+  cycle's output budget (8.218 ns late at the slow corner, run ``rarc-5``).
 - In the functional mode the outputs do not change through the clear arcs:
   each register that drives an output and whose arc would miss the output's
-  budget is cleared through D at the same clock edge (run ``rarc-1``).
+  budget is cleared through D at the same clock edge (run ``rarc-5``).
 
 A reset of one domain alone is safe. After a ``clk`` reset the configuration
 written over AXI4-Lite is kept and reloaded into the ``clk`` side, and AXI
@@ -269,20 +269,20 @@ Fill and density
 ================
 
 The block carries no metal, Activ or GatPoly fill. The kit's density deck on
-the base's GDS (built at ``d81d10d``, run ``dens-2``) reads these global
-densities over the die: Activ 31.3%, GatPoly 17.7%, Metal1 28.4%, Metal2
-13.9%, Metal3 16.6%, Metal4 14.5%, Metal5 13.8%, TopMetal1 5.7% and
+the base's GDS (built at ``96187a7``, run ``dens-3``) reads these global
+densities over the die: Activ 31.4%, GatPoly 17.7%, Metal1 28.4%, Metal2
+13.8%, Metal3 16.6%, Metal4 14.7%, Metal5 13.9%, TopMetal1 5.7% and
 TopMetal2 0%. Every minimum but GatPoly's is missed (35% for Activ and
 Metal1 to Metal5, 25% for the top metals), Metal2 to Metal5 also miss the
-25% minimum in every 800 µm window, and no maximum is passed.
+25% minimum in 20 of the 800 µm windows each, and no maximum is passed.
 
 The top fills the block's area as it fills its own, to the kit's fill rules:
 Activ and GatPoly in the gaps between cell rows and around the macros,
 Metal1 to Metal5 between the block's wires, and the top metals. The block's
 timing views, SPEF files and slack figures carry no fill, so the coupling
 that floating fill adds to the block's nets is not in them. The base has
-0.631 ns of setup slack at 7.8125 ns and the ECO revision 0.485 ns at
-7.52 ns (runs ``base-7`` and ``eco-7``); how much of that fill takes was not
+0.584 ns of setup slack at 7.8125 ns and the ECO revision 0.438 ns at
+7.52 ns (runs ``base-11`` and ``eco-9``); how much of that fill takes was not
 measured.
 
 Views
@@ -333,8 +333,8 @@ SPEF with ``copper_dme_shift.sdc``. The timing models are written from
 constraints without the input driving cells, which would otherwise count into
 every input arc. Because each corner's view is written in a session with only
 that corner loaded, the fast view keeps the fast clock-to-output: in the base
-built at ``d81d10d`` the first entry of ``axil_arready``'s rising arc reads
-2.268 ns in the slow view, 1.433 ns in the typical and 0.975 ns in the fast
+built at ``96187a7`` the first entry of ``axil_arready``'s rising arc reads
+2.361 ns in the slow view, 1.496 ns in the typical and 1.022 ns in the fast
 one. The clock ports may be up to 50 ps apart at the block's pins
 (see Clocks), and the block takes 2% of the supply as static IR drop from the
 feed points listed under Power.

@@ -1189,7 +1189,7 @@ Clocking
   unit's own gate lies as late in the tree as the registers it serves.
 - The clock gates sit at the base of their unit's subtree.
 
-The routed base (commit ``d81d10d``, run ``base-7``), on the slow corner's max-RC extraction
+The routed base (built at commit ``96187a7``, run ``base-11``), on the slow corner's max-RC extraction
 with sign-off's rules, gives these latencies in functional mode (early and late
 latencies with the 5% derates, from the clock check):
 
@@ -1200,21 +1200,21 @@ latencies with the 5% derates, from the clock check):
    * - sinks
      - latency
      - against the target
-   * - ``clk`` registers (18,499)
-     - 1.543 to 1.896 ns
-     - 0.804 ns under the 2.7 ns build target, 1.104 ns under the cap
+   * - ``clk`` registers (18,500)
+     - 1.608 to 1.981 ns
+     - 0.719 ns under the 2.7 ns build target, 1.019 ns under the cap
    * - ``cfg_clk`` registers (262)
-     - 1.542 to 1.717 ns
-     - mean 0.061 ns under the ``clk`` mean, after the balance buffers
+     - 1.612 to 1.796 ns
+     - mean 0.059 ns under the ``clk`` mean, after the balance buffers
 
-The SRAM clock taps land 0.61 to 1.07 ns ahead of the mean register latency
-at the tree stage; eight of the twelve are within 0.07 ns of the 0.8 ns aim,
-and the two ``st`` and two ``ww`` macros about 0.2 ns off it, since the
-shorter tree offers fewer tap points. Hold repair covers the short leads,
-and sign-off's setup and hold checks pass at every SRAM pin (run
-``base-7``). The latencies are read on max RC
+The SRAM clock taps land 0.48 to 0.93 ns ahead of the mean register latency
+at the tree stage. Eight of the twelve are within 0.07 ns of the 0.8 ns aim.
+The two ``ww`` macros lead by 0.62 ns, ``rw0`` by 0.48 ns and ``fm`` by
+0.93 ns, since the shorter tree offers fewer tap points. Hold repair covers
+the short leads, and sign-off's setup and hold checks pass at every SRAM pin
+(run ``base-11``). The latencies are read on max RC
 and the platform's Liberty, as sign-off reads them. The build target is met
-with 0.804 ns to spare, so the full 0.3 ns is left for clock-buffer sizing in
+with 0.719 ns to spare, so the full 0.3 ns is left for clock-buffer sizing in
 the ECO rounds. Sign-off's clock check passes on this tree.
 
 Power grid and IR drop
@@ -1321,9 +1321,9 @@ The port budgets count from the mean clock arrival at the registers:
 Where the base stands
 ---------------------
 
-The released base was rebuilt at commit ``d81d10d``, with synthesis at
+The released base is built at commit ``96187a7``, with synthesis at
 7.52 ns, repair at 7.8125 ns, the SRAM clock taps repeated and the clock
-tree's buffers 550 µm apart. Its figures (run ``base-7``, and the first ECO
+tree's buffers 550 µm apart. Its figures (run ``base-11``, and the first ECO
 round's start on sign-off's extraction):
 
 .. list-table::
@@ -1334,8 +1334,8 @@ round's start on sign-off's extraction):
      - at 7.8125 ns
      - at 7.52 ns
    * - setup WNS, slow corner
-     - +0.631 ns
-     - +0.485 ns
+     - +0.584 ns
+     - +0.439 ns
    * - setup TNS
      - 0
      - 0
@@ -1343,13 +1343,13 @@ round's start on sign-off's extraction):
      - 0 and 0
      - 0 and 0
    * - hold WNS, fast corner
-     - +0.063 ns
-     - +0.063 ns
+     - +0.065 ns
+     - +0.065 ns
    * - placed cells
-     - 85,097
+     - 85,718
      -
    * - standard-cell area
-     - 1.900 mm² (61% with the macros)
+     - 1.910 mm² (61% with the macros)
      -
 
 No endpoint fails at 7.52 ns on the routed base, so the ECO rounds have
@@ -1361,8 +1361,8 @@ ECO plan
 
 The base revision freezes RTL, floorplan, macros, pins and clock-tree
 topology. Each ECO round is a script on the routed base database. It
-resizes, buffers or moves at most 3% of the base's instances (2,553 of the
-85,109 routed instances of the base built at ``d81d10d``, fill left out),
+resizes, buffers or moves at most 3% of the base's instances (2,571 of the
+85,730 routed instances of the base built at ``96187a7``, fill left out),
 counted against its own start, and may resize clock buffers within the
 3.0 ns cap. Its start is extracted at both
 corners as a step of its own, it is timed in both modes, and its netlist is
@@ -1412,8 +1412,8 @@ Sizes and margins
      - 0.3 ns
      - 3.0 − 2.7 ns
    * - instances an ECO round may touch
-     - 2,553
-     - 3% of 85,109 routed instances, fill left out
+     - 2,571
+     - 3% of 85,730 routed instances, fill left out
    * - IR drop of this level
      - 24 mV
      - 2% of 1.2 V, of the 3% limit
