@@ -178,6 +178,35 @@ The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the sam
 (``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times); the five survivors' proof logs are empty. The item
 stays open as a tool item.
 
+Retries on the mended RTL (runs ``mutpre``, ``mut-16``, ``base-10``, ``base-11``)
+----------------------------------------------------------------------------------
+
+The RTL of ``b69cda5`` gives a new draw. It keeps the five survivors at the same points and adds two mutants
+in the new logic: the loader's buffer-empty term inverted (22) and the lane hold stuck open (107, control).
+With the twelve runs alone (run ``mutpre``, ``--only mutants``) both survived, and 24 of 30 were caught. With
+the three runs of the mend as an extra bench and the held-``rw_`` part in ``warp_lost_row`` (run ``mut-16`` at
+``796aa46``, ``--only lock,design,bench,coverage,mutants``) 22 and 107 were caught, and the score was 25 of
+30 with the same five survivors and the same proof limits (``prlimit --cpu=20`` 53 times, ``--cpu=24`` 14
+times, 51 empty proof logs).
+
+The whole run ``base-10`` at the same commit set survivor 15 aside by sign-off's rule for reads that no output
+uses, redrew it, and passed::
+
+  PASS  mutants      2 of 2 items passed, 1645 s
+          note: all: set aside by rule, without proof, and redrawn: 11, 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+The held-``rw_`` part then moved to ``stream_errors``, one of the design's own runs (``a499373``). The whole
+runs after it (``base-11``, ``eco-9``) and CI (``ci-19``) kept 15 as a survivor and read 25 of 30::
+
+  OPEN  mutants      1 of 2 items passed, 1673 s
+          note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Sign-off's help says that this analysis may not finish on a large design, and the mutant then stays a
+survivor. Whether it finished is the only difference seen between the runs, so the item stays open as a tool
+item. The monitor of ``make survivors`` over all fifteen runs finds no survivor's difference stored or read
+(run ``ci-19``).
+
 Probe of survivor 4: a hold before a window's last beat (run ``surv-2``)
 ------------------------------------------------------------------------
 

@@ -5,106 +5,124 @@ One row a run that decided something. Slack is in ns at the slow corner unless n
 the clock trees. Area is standard-cell area without the macros' 964,760 um2; the percentage is the core's
 utilization with the macros included.
 
-======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
-run     commit       stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    overflow    DRC    area
-======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
-syn-1   570b775      trial synthesis     --             --               --      --          --     70,963 cells (N=1)
-pl-1    e29418b      placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
-rt-1    8c74b4b      routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
-fp-alt  9084fec      global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
-eco-1   9e74df6      ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
-eco-2   efada5a      ECO sign-off        --             +0.679 (0)       +0.097  --          0 [3]  1.93 mm2, 62%
-base-1  1c0b11d      whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
-base-2  15787fb      whole sign-off      +0.840 (0)     --               +0.097  --          0 [3]  1.93 mm2, 62%    
-corr-1  bf1613d      timing correlation  +0.841         +0.681 (0)       +0.071  --          --     as eco-2
-mut-3   450986d      mutants only        --             --               --      --          --     25 of 30 caught
-mut-4   450986d      mutants, patience   --             --               --      --          --     25 of 30 caught
-scr-A   bf1613d [4]  routed, extracted   +0.161         +0.015 (0)       +0.072  --          --     1.91 mm2, 61%
-scr-B   bf1613d [4]  routed, extracted   +0.535         +0.288 (0)       +0.039  --          --     1.91 mm2, 61%
-base-3  29ddbd7      whole sign-off      +0.161 (0)     --               +0.072  --          0 [3]  1.91 mm2, 61%
-b-752   29ddbd7      slack at 7.52 ns    --             +0.014 (0)       +0.072  --          --     as base-3
-eco-r   d3bef6f      ECO rounds 1 to 3   --             +0.015 (0)       +0.072  --          0      unchanged
-rel-b   d3bef6f      base release        +0.161 (0)     --               +0.072  --          0 [3]  as base-3
-eco-3   d3bef6f      ECO sign-off        --             +0.014 (0)       +0.072  --          0 [3]  as base-3
-rel-e   7b61395      ECO release         --             +0.014 (0)       +0.072  --          0 [3]  as base-3
-eq-1    0af4804      equivalence trials  --             --               --      --          --     see record
-base-4  0af4804      whole sign-off      +0.221 (0)     --               +0.048  --          0 [3]  1.93 mm2, 61%
-eco-r2  0af4804      ECO rounds 1 to 3   --             +0.076 (0)       +0.048  --          0      unchanged
-eco-4   0af4804      ECO sign-off        --             +0.075 (0)       +0.048  --          0 [3]  as base-4
-base-5  dc65f39      whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  1.91 mm2, 61%
-ant-1   dc65f39      antenna, strict     --             --               --      --          0 [5]  as base-5
-eco-r3  dc65f39      ECO rounds 1 to 3   --             +0.248 (0)       +0.058  --          0      unchanged
-surv-1  5978578      survivor monitor    --             --               --      --          --     0 of 5 reached
-eco-5   dc65f39      ECO sign-off        --             +0.247 (0)       +0.058  --          0 [3]  as base-5
-base-6  3fb9749 [6]  whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
-rel-b2  cf62921 [6]  base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
-rel-e2  4e55397 [6]  ECO release         --             +0.247 (0)       +0.058  --          0 [3]  as base-5
-mut-7   aad7efa      mutants only        --             --               --      --          --     25 of 30 caught
-tree-1  aad7efa [7]  routed, extracted   +0.395         +0.248 (0)       +0.058  --          0      400 um, 1.79-2.21 ns
-tree-2  aad7efa [7]  tree stage          --             --               --      --          --     skew limit, stopped
-tree-3  aad7efa [7]  routed, extracted   +0.631         +0.485 (0)       +0.063  --          0      550 um, 1.54-1.90 ns
-tree-4  aad7efa [7]  routed, extracted   -0.167         -0.313 (-0.313)  +0.049  --          0      700 um, 1.84-2.29 ns
-base-7  d81d10d      whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  1.90 mm2, 61%
-eco-r4  d81d10d      ECO rounds 1 to 3   --             +0.485 (0)       +0.063  --          0      unchanged
-ant-2   d81d10d      antenna, strict     --             --               --      --          0 [5]  as base-7
-eco-7   d81d10d      ECO sign-off        --             +0.485 (0)       +0.063  --          0 [3]  as base-7
-corr-2  d81d10d      timing correlation  --             +0.485 (0)       +0.063  --          --     as base-7
-rel-b3  f14014a [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
-rel-e3  f14014a [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  as base-7
-ci-7    59af01f      CI command          --             --               --      --          --     passed, 1,111 s
-dens-1  d81d10d      density by band     --             --               --      4 edges     --     53.7-53.8% placed
-mut-8   21b7d15      mutants, probe      --             --               --      --          --     stopped, limit read
-dens-2  d81d10d      density, kit deck   --             --               --      --          108    no fill [9]
-ant-3   d81d10d      antenna, strict     --             --               --      --          7 [5]  one bad gate added
-ci-8    cffde06      CI command          --             --               --      --          --     passed, 913 s
-xdrc-1  d81d10d      kit extra rules     --             --               --      --          --     stopped unfinished
-base-8  f3cdd94 [8]  whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  as base-7
-ci-9    aa098dd      CI command          --             --               --      --          --     passed, 985 s
-mut-9   d269791      mutants only        --             --               --      --          --     25 of 30 caught
-ci-10   f05e8e3      CI command          --             --               --      --          --     passed, 837 s
-mut-10  662adb5      mutants only        --             --               --      --          --     25 of 30 caught
-rarc-1  835547b [8]  reset-arc check     --             --               +0.547  --          --     PASS, 131 proved
-rarc-2  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
-rarc-3  835547b [8]  reset arcs, bad     --             --               --      --          --     FAIL as it should
-rarc-4  835547b [8]  reset arcs, ECO     --             --               +0.547  --          --     PASS, 132 proved
-base-9  b7d9568 [8]  make signoff        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
-eco-8   b7d9568 [8]  make signoff, ECO   --             +0.485 (0)       +0.063  --          0 [3]  as base-7
-ci-11   06e3069      CI command          --             --               --      --          --     passed, 1,274 s
-rel-b4  06e3069 [8]  base release        +0.631 (0)     --               +0.063  --          0 [3]  FAIL: mutants
-rel-e4  06e3069 [8]  ECO release         --             +0.485 (0)       +0.063  --          0 [3]  FAIL: mutants, frozen
-mut-11  901ef99      mutants only        --             --               --      --          --     25 of 30 caught
-surv-2  901ef99      survivor 4 probe    --             --               --      --          --     not reached
-ci-12   7a93bdb      CI command          --             --               --      --          --     passed, 864 s
-mut-12  ab8cf3c      mutants only        --             --               --      --          --     25 of 30 caught
-ci-13   e963cc2      CI command          --             --               --      --          --     passed, 772 s
-xdrc-2  d81d10d      kit extra rules     --             --               --      --          --     stopped unfinished
-xdrc-3  d81d10d      kit extra, flat     --             --               --      --          --     stopped unfinished
-xdrc-4  d81d10d      kit extra, no LU    --             --               --      --          --     stopped unfinished
-xdrc-5  d81d10d      kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
-mut-13  5c7a1d6      mutants only        --             --               --      --          --     25 of 30 caught
-mut-14  e9dfdad      mutants only        --             --               --      --          --     25 of 30 caught
-psd-1   d81d10d      pSD.d alone, deep   --             --               --      --          --     0 items
-psd-2   d81d10d      pSD.d alone, tiled  --             --               --      --          --     337, at tile edges
-xdrc-6  dd1573b      kit extra, by name  --             --               --      --          --     267 rules, 0 items
-lu-1    dd1573b      latch-up, tiles     --             --               --      --          --     5 rules, 0 items
-lu-2    dd1573b      latch-up, tiles     --             --               --      --          --     5 rules, 0 items
-lu-3    dd1573b      latch-up, deep      --             --               --      --          --     3 rules, 0 items
-lu-4    dd1573b      latch-up, deep      --             --               --      --          --     stopped unfinished
-ci-14   dd1573b      CI command          --             --               --      --          --     passed, 896 s
-ci-15   332d137      CI command          --             --               --      --          --     passed, 1017 s
-lu-5    8dae3c3      latch-up, deep      --             --               --      --          --     LU.d, 0 items
-lu-6    8dae3c3      latch-up, deep      --             --               --      --          --     LU.c1, 0 items
-lu-7    8dae3c3      latch-up, flat      --             --               --      --          --     stopped unfinished
-mac-1   a2c5640      SRAM macros, DRC    --             --               --      --          --     8 items each
-mac-2   a2c5640      SRAM macros, LVS    --             --               --      --          --     no verdict
-ci-16   a2c5640      CI command          --             --               --      --          --     passed, 1415 s
-mut-15  4e4dc1c      mutants only        --             --               --      --          --     25 of 30 caught
-mac-3   50e8577      SRAM LVS, names     --             --               --      --          --     11 to 12 unmatched
-mac-4   50e8577      SRAM LVS, flatten   --             --               --      --          --     top left
-ci-17   1fbc1ed      CI command          --             --               --      --          --     passed, 773 s
-mac-5   50e8577      SRAM LVS, deep      --             --               --      --          --     stopped unfinished
-mac-6   50e8577      SRAM LVS, flat      --             --               --      --          --     stopped unfinished
-======  ===========  ==================  =============  ===============  ======  ==========  =====  ===================
+=======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
+run      commit        stage reached       WNS 7.8125     WNS 7.52 (TNS)   hold    overflow    DRC    area
+=======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
+syn-1    570b775       trial synthesis     --             --               --      --          --     70,963 cells (N=1)
+pl-1     e29418b       placement           --             0.00 (0) ideal   --      --          --     1.88 mm2, 60%
+rt-1     8c74b4b       routed, extracted   +0.401         +0.257 (0)       +0.011  6 edges     0      1.93 mm2, 62%
+fp-alt   9084fec       global route        --             +0.041 (0) [1]   --      319 tracks  --     two macro columns
+eco-1    9e74df6       ECO round 1         --             +0.679 (0)       +0.097  --          --     unchanged
+eco-2    efada5a       ECO sign-off        --             +0.679 (0)       +0.097  --          0 [3]  1.93 mm2, 62%
+base-1   1c0b11d       whole sign-off      +0.840 (0)     --               +0.097  --          0 [2]  1.93 mm2, 62%    
+base-2   15787fb       whole sign-off      +0.840 (0)     --               +0.097  --          0 [3]  1.93 mm2, 62%    
+corr-1   bf1613d       timing correlation  +0.841         +0.681 (0)       +0.071  --          --     as eco-2
+mut-3    450986d       mutants only        --             --               --      --          --     25 of 30 caught
+mut-4    450986d       mutants, patience   --             --               --      --          --     25 of 30 caught
+scr-A    bf1613d [4]   routed, extracted   +0.161         +0.015 (0)       +0.072  --          --     1.91 mm2, 61%
+scr-B    bf1613d [4]   routed, extracted   +0.535         +0.288 (0)       +0.039  --          --     1.91 mm2, 61%
+base-3   29ddbd7       whole sign-off      +0.161 (0)     --               +0.072  --          0 [3]  1.91 mm2, 61%
+b-752    29ddbd7       slack at 7.52 ns    --             +0.014 (0)       +0.072  --          --     as base-3
+eco-r    d3bef6f       ECO rounds 1 to 3   --             +0.015 (0)       +0.072  --          0      unchanged
+rel-b    d3bef6f       base release        +0.161 (0)     --               +0.072  --          0 [3]  as base-3
+eco-3    d3bef6f       ECO sign-off        --             +0.014 (0)       +0.072  --          0 [3]  as base-3
+rel-e    7b61395       ECO release         --             +0.014 (0)       +0.072  --          0 [3]  as base-3
+eq-1     0af4804       equivalence trials  --             --               --      --          --     see record
+base-4   0af4804       whole sign-off      +0.221 (0)     --               +0.048  --          0 [3]  1.93 mm2, 61%
+eco-r2   0af4804       ECO rounds 1 to 3   --             +0.076 (0)       +0.048  --          0      unchanged
+eco-4    0af4804       ECO sign-off        --             +0.075 (0)       +0.048  --          0 [3]  as base-4
+base-5   dc65f39       whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  1.91 mm2, 61%
+ant-1    dc65f39       antenna, strict     --             --               --      --          0 [5]  as base-5
+eco-r3   dc65f39       ECO rounds 1 to 3   --             +0.248 (0)       +0.058  --          0      unchanged
+surv-1   5978578       survivor monitor    --             --               --      --          --     0 of 5 reached
+eco-5    dc65f39       ECO sign-off        --             +0.247 (0)       +0.058  --          0 [3]  as base-5
+base-6   3fb9749 [6]   whole sign-off      +0.393 (0)     --               +0.058  --          0 [3]  as base-5
+rel-b2   cf62921 [6]   base release        +0.393 (0)     --               +0.058  --          0 [3]  as base-5
+rel-e2   4e55397 [6]   ECO release         --             +0.247 (0)       +0.058  --          0 [3]  as base-5
+mut-7    aad7efa       mutants only        --             --               --      --          --     25 of 30 caught
+tree-1   aad7efa [7]   routed, extracted   +0.395         +0.248 (0)       +0.058  --          0      400 um, 1.79-2.21 ns
+tree-2   aad7efa [7]   tree stage          --             --               --      --          --     skew limit, stopped
+tree-3   aad7efa [7]   routed, extracted   +0.631         +0.485 (0)       +0.063  --          0      550 um, 1.54-1.90 ns
+tree-4   aad7efa [7]   routed, extracted   -0.167         -0.313 (-0.313)  +0.049  --          0      700 um, 1.84-2.29 ns
+base-7   d81d10d       whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  1.90 mm2, 61%
+eco-r4   d81d10d       ECO rounds 1 to 3   --             +0.485 (0)       +0.063  --          0      unchanged
+ant-2    d81d10d       antenna, strict     --             --               --      --          0 [5]  as base-7
+eco-7    d81d10d       ECO sign-off        --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+corr-2   d81d10d       timing correlation  --             +0.485 (0)       +0.063  --          --     as base-7
+rel-b3   f14014a [8]   base release        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+rel-e3   f14014a [8]   ECO release         --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+ci-7     59af01f       CI command          --             --               --      --          --     passed, 1,111 s
+dens-1   d81d10d       density by band     --             --               --      4 edges     --     53.7-53.8% placed
+mut-8    21b7d15       mutants, probe      --             --               --      --          --     stopped, limit read
+dens-2   d81d10d       density, kit deck   --             --               --      --          108    no fill [9]
+ant-3    d81d10d       antenna, strict     --             --               --      --          7 [5]  one bad gate added
+ci-8     cffde06       CI command          --             --               --      --          --     passed, 913 s
+xdrc-1   d81d10d       kit extra rules     --             --               --      --          --     stopped unfinished
+base-8   f3cdd94 [8]   whole sign-off      +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+ci-9     aa098dd       CI command          --             --               --      --          --     passed, 985 s
+mut-9    d269791       mutants only        --             --               --      --          --     25 of 30 caught
+ci-10    f05e8e3       CI command          --             --               --      --          --     passed, 837 s
+mut-10   662adb5       mutants only        --             --               --      --          --     25 of 30 caught
+rarc-1   835547b [8]   reset-arc check     --             --               +0.547  --          --     PASS, 131 proved
+rarc-2   835547b [8]   reset arcs, bad     --             --               --      --          --     FAIL as it should
+rarc-3   835547b [8]   reset arcs, bad     --             --               --      --          --     FAIL as it should
+rarc-4   835547b [8]   reset arcs, ECO     --             --               +0.547  --          --     PASS, 132 proved
+base-9   b7d9568 [8]   make signoff        +0.631 (0)     --               +0.063  --          0 [3]  as base-7
+eco-8    b7d9568 [8]   make signoff, ECO   --             +0.485 (0)       +0.063  --          0 [3]  as base-7
+ci-11    06e3069       CI command          --             --               --      --          --     passed, 1,274 s
+rel-b4   06e3069 [8]   base release        +0.631 (0)     --               +0.063  --          0 [3]  FAIL: mutants
+rel-e4   06e3069 [8]   ECO release         --             +0.485 (0)       +0.063  --          0 [3]  FAIL: mutants, frozen
+mut-11   901ef99       mutants only        --             --               --      --          --     25 of 30 caught
+surv-2   901ef99       survivor 4 probe    --             --               --      --          --     not reached
+ci-12    7a93bdb       CI command          --             --               --      --          --     passed, 864 s
+mut-12   ab8cf3c       mutants only        --             --               --      --          --     25 of 30 caught
+ci-13    e963cc2       CI command          --             --               --      --          --     passed, 772 s
+xdrc-2   d81d10d       kit extra rules     --             --               --      --          --     stopped unfinished
+xdrc-3   d81d10d       kit extra, flat     --             --               --      --          --     stopped unfinished
+xdrc-4   d81d10d       kit extra, no LU    --             --               --      --          --     stopped unfinished
+xdrc-5   d81d10d       kit extra, tiled    --             --               --      --          --     231 rules; pSD.d: 337
+mut-13   5c7a1d6       mutants only        --             --               --      --          --     25 of 30 caught
+mut-14   e9dfdad       mutants only        --             --               --      --          --     25 of 30 caught
+psd-1    d81d10d       pSD.d alone, deep   --             --               --      --          --     0 items
+psd-2    d81d10d       pSD.d alone, tiled  --             --               --      --          --     337, at tile edges
+xdrc-6   dd1573b       kit extra, by name  --             --               --      --          --     267 rules, 0 items
+lu-1     dd1573b       latch-up, tiles     --             --               --      --          --     5 rules, 0 items
+lu-2     dd1573b       latch-up, tiles     --             --               --      --          --     5 rules, 0 items
+lu-3     dd1573b       latch-up, deep      --             --               --      --          --     3 rules, 0 items
+lu-4     dd1573b       latch-up, deep      --             --               --      --          --     stopped unfinished
+ci-14    dd1573b       CI command          --             --               --      --          --     passed, 896 s
+ci-15    332d137       CI command          --             --               --      --          --     passed, 1017 s
+lu-5     8dae3c3       latch-up, deep      --             --               --      --          --     LU.d, 0 items
+lu-6     8dae3c3       latch-up, deep      --             --               --      --          --     LU.c1, 0 items
+lu-7     8dae3c3       latch-up, flat      --             --               --      --          --     stopped unfinished
+mac-1    a2c5640       SRAM macros, DRC    --             --               --      --          --     8 items each
+mac-2    a2c5640       SRAM macros, LVS    --             --               --      --          --     no verdict
+ci-16    a2c5640       CI command          --             --               --      --          --     passed, 1415 s
+mut-15   4e4dc1c       mutants only        --             --               --      --          --     25 of 30 caught
+mac-3    50e8577       SRAM LVS, names     --             --               --      --          --     11 to 12 unmatched
+mac-4    50e8577       SRAM LVS, flatten   --             --               --      --          --     top left
+ci-17    1fbc1ed       CI command          --             --               --      --          --     passed, 773 s
+mac-5    50e8577       SRAM LVS, deep      --             --               --      --          --     stopped unfinished
+mac-6    50e8577       SRAM LVS, flat      --             --               --      --          --     stopped unfinished
+new-1    1fcaf5e [10]  three new runs      --             --               --      --          --     FAIL as they should
+mutpre   b69cda5       mutants, 12 runs    --             --               --      --          --     24 of 30 caught
+rt-2     96187a7       routed, extracted   +0.585         +0.439 (0)       +0.065  --          0      1.91 mm2, 61%
+chk-1    96187a7       own checks          --             --               --      --          --     all pass
+rarc-5   96187a7       reset-arc check     --             --               +0.700  --          --     PASS, 129 proved
+rarc-6   96187a7       reset arcs, ECO     --             --               +0.700  --          --     PASS, 129 proved
+eco-r5   96187a7       ECO rounds 1 to 3   --             +0.439 (0)       +0.065  --          0      unchanged
+dry-1    c255472 [11]  sign-off, no bench  +0.584 (0)     --               +0.065  --          0 [3]  25 passed
+new-2    796aa46       fifteen runs        --             --               --      --          --     all pass
+mut-16   796aa46       bench, mutants      --             --               --      --          --     25 of 30 caught
+base-10  796aa46 [11]  whole sign-off      +0.584 (0)     --               +0.065  --          0 [3]  SIGNOFF PASS
+ci-18    796aa46       CI command          --             --               --      --          --     passed, 1086 s
+base-11  a499373 [11]  whole sign-off      +0.584 (0)     --               +0.065  --          0 [3]  1.91 mm2, 61%
+ci-19    a499373       CI command          --             --               --      --          --     passed, 1103 s
+eco-9    a499373 [11]  ECO sign-off        --             +0.438 (0)       +0.065  --          0 [3]  as base-11
+dens-3   96187a7       density, kit deck   --             --               --      --          88     no fill
+corr-3   96187a7       timing correlation  --             +0.438 (0)       +0.065  --          --     one port over
+rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.065  --          0 [3]  mutants fail
+=======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
   synthesis*.
@@ -268,6 +286,35 @@ mac-6   50e8577      SRAM LVS, flat      --             --               --     
   had not ended when stopped at 3 hours 13 minutes. Record in *Kit decks that sign-off leaves out*.
 - ci-16: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``a2c5640``, pinned to cores 0 and 7 to 9.
 
+- new-1: the runs ``warp_reset``, ``warp_lost_row`` and ``lane_cfg_reset`` on the RTL before the mend, in the
+  simulator and in sign-off's bench: the first two stop the block (watchdog), and ``lane_cfg_reset`` gives
+  wrong warped beats. new-2: all fifteen runs on the mended RTL, in the simulator and in sign-off's bench.
+  Record in *Warp decision and lane width mended, and the base laid out again*.
+- mutpre: the mutant check alone on the mended RTL with the twelve runs (``--only mutants``, three threads).
+  mut-16: ``--only lock,design,bench,coverage,mutants`` with the three runs as sign-off's extra bench; the
+  same five survivors as before. Record in *Surviving mutants: monitor over the bench runs*.
+- rt-2: ``make finish`` and ``make eco`` from a clean worktree at ``96187a7`` (synthesis 70,383 cells by the
+  synthesis tool's count, 18 minutes through GDS), the flow's own timing on its extraction. eco-r5: three
+  empty rounds on that base. chk-1: ``make check-floorplan check-clocks scan-sim xcheck``; rarc-5 and rarc-6:
+  ``make check-reset-arcs eco-check-reset-arcs`` on the same layouts (hold is the worst through the arcs at
+  ports and crossings; 129 registers proved cleared through D in each).
+- dry-1: ``signoff run signoff/copper_dme.toml`` with every check but bench, coverage and mutants, to find a
+  failure before the benches were final; goals and record failed only for want of the bench's figures and of
+  a new record.
+- base-10, base-11: ``signoff run signoff/copper_dme.toml --record``, whole. base-10 passed with survivor 15
+  set aside by sign-off's rule; base-11, after the held-``rw_`` part moved into ``stream_errors``, kept it as a
+  survivor and reads SIGNOFF OPEN on the mutants alone. eco-9: ``signoff run signoff/copper_dme_eco.toml
+  --record``, whole; SIGNOFF OPEN on mutants and the frozen check. ci-18, ci-19: ``bash .ci/run`` with an
+  empty ``HOME`` in fresh clones, pinned to cores 0 to 3.
+- rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the
+  record check passing against base-11's figures. Record in *Release 1.1 sign-off runs*.
+- dens-3: ``make kit-density`` on the GDS of ``96187a7``: Activ 31.4%, GatPoly 17.7%, Metal1 28.4%, Metal2
+  13.8%, Metal3 16.6%, Metal4 14.7%, Metal5 13.9%, TopMetal1 5.7%; 8 global minima and 80 windows of 800 um.
+- corr-3: ``scripts/timing_correlation.tcl`` (four threads) and ``.py`` on the ECO revision's layout against
+  eco-9. Every register and macro endpoint among the 20 worst of each scene is within 1.0 ps of sign-off;
+  the output port ``scan_out[1]`` is among the func fast setup worst and reads 0.066 ns worse in the flow, so
+  the script exits 1.
+
 [1] Setup after repair at global route, before detailed routing.
 [2] Main, back-end and well decks; the kit's extra rules were stopped unfinished.
 [3] Main, back-end and well decks; the extra rules left out.
@@ -277,3 +324,5 @@ mac-6   50e8577      SRAM LVS, flat      --             --               --     
 [7] With the tree stage's setting changed in a scratch worktree.
 [8] Layout built at ``d81d10d``; the later commits change no layout input.
 [9] Density rules only: 8 global minima and 100 windows of 800 um.
+[10] Bench and cases of ``1e8ab25`` on the RTL of ``1fcaf5e``.
+[11] Layout built at ``96187a7``; the later commits change no layout input.
