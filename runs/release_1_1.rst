@@ -3,8 +3,8 @@ Release 1.1 sign-off runs
 
 The released layouts are built from a clean worktree at commit ``96187a7``: the base with ``make finish`` and
 the project's own checks, the ECO revision with ``make eco`` (three empty rounds). Later commits change no
-layout input. Each revision had a whole sign-off with ``--record``, and the base one under the release bars
-with ``--release``. Lines below are the check lines of each run, with the passes of the quicker checks left
+layout input. Each revision had a whole sign-off with ``--record``, then one under the release bars with
+``--release``. Lines below are the check lines of each run, with the passes of the quicker checks left
 out. Record *Warp decision and lane width mended, and the base laid out again* tells why the base was laid
 out again.
 
@@ -82,5 +82,23 @@ Base, run ``rel-b5`` (commit ``a499373``)::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF FAIL copper_dme (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
-The ECO revision was not run under the release bars on this layout. Its frozen check cannot pass there while
-the rounds are empty (run ``rel-e4`` on release 1.0's layout failed on the mutants and the frozen check).
+ECO revision, run ``rel-e5`` (commit ``886e449``)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  ERROR frozen       0 of 1 items passed, 20 s
+          error run: frozen.start is the final layout itself
+  PASS  electrical   19 of 19 items passed, 378 s
+  PASS  slack        42 of 42 items passed, 384 s
+  PASS  lvs          12 of 12 items passed, 1304 s
+  PASS  ir           2 of 2 items passed, 1366 s
+  PASS  drc          3 of 3 items passed, 1408 s
+  FAIL  mutants      1 of 2 items passed, 1467 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+          note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants, frozen; not applicable: rebuilt, levels, faults
+
+The frozen check cannot pass while the rounds are empty, and under the release bars it is an error rather
+than an open item.

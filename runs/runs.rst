@@ -122,6 +122,7 @@ eco-9    a499373 [11]  ECO sign-off        --             +0.438 (0)       +0.06
 dens-3   96187a7       density, kit deck   --             --               --      --          88     no fill
 corr-3   96187a7       timing correlation  --             +0.438 (0)       +0.065  --          --     one port over
 rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.065  --          0 [3]  mutants fail
+rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.065  --          0 [3]  2 checks fail
 =======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -308,6 +309,8 @@ rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.06
   empty ``HOME`` in fresh clones, pinned to cores 0 to 3.
 - rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the
   record check passing against base-11's figures. Record in *Release 1.1 sign-off runs*.
+- rel-e5: ``signoff run signoff/copper_dme_eco.toml --release``, whole: SIGNOFF FAIL on the mutants and the
+  frozen check. Record in *Release 1.1 sign-off runs*.
 - dens-3: ``make kit-density`` on the GDS of ``96187a7``: Activ 31.4%, GatPoly 17.7%, Metal1 28.4%, Metal2
   13.8%, Metal3 16.6%, Metal4 14.7%, Metal5 13.9%, TopMetal1 5.7%; 8 global minima and 80 windows of 800 um.
 - corr-3: ``scripts/timing_correlation.tcl`` (four threads) and ``.py`` on the ECO revision's layout against

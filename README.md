@@ -108,9 +108,9 @@ unrepaired to give the rounds work.
 Under the release bars (`--release`) an open item fails, and only the design's own twelve bench runs count
 for the mutants. Run rel-b5 (base, at `a499373`) ends `SIGNOFF FAIL copper_dme (not signed off): 29 passed;
 failed: mutants; not applicable: frozen, rebuilt, levels, faults`. Every other check passed, the record check
-included (record *Release 1.1 sign-off runs*). The ECO revision was not run under the release bars on this
-layout; its frozen check cannot pass there while the rounds are empty (run rel-e4 on release 1.0's layout
-failed on the mutants and the frozen check).
+included (record *Release 1.1 sign-off runs*). Run rel-e5 (ECO revision, at `886e449`, which changes no
+layout input or bench) ends `SIGNOFF FAIL copper_dme_eco (not signed off): 29 passed; failed: mutants,
+frozen; not applicable: rebuilt, levels, faults`.
 
 ## RTL freeze
 
@@ -124,8 +124,8 @@ their records stay in `runs/`. The ECO revision changes no RTL.
   and 27) are each left undecided by sign-off's proof, which stops at 20 CPU seconds whatever the patience
   setting, so the item is listed as a tool item. The fifth (15) is set aside by sign-off's own rule in some
   runs and not in others on the same RTL: in run base-10 it was set aside and the check passed with 26 of 30,
-  while the mutant check alone at the same commit (run mut-16), CI (ci-18, ci-19), base-11, eco-9 and rel-b5
-  kept it as a survivor. Run again with sign-off 1.6d (runs mut-7, mut-9 to mut-16), the draw held the same
+  while the mutant check alone at the same commit (run mut-16), CI (ci-18, ci-19), base-11, eco-9, rel-b5 and
+  rel-e5 kept it as a survivor. Run again with sign-off 1.6d (runs mut-7, mut-9 to mut-16), the draw held the same
   five survivors, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). The draw on the
   RTL of `b69cda5` adds two mutants in the new logic, which the runs added with it catch. Standing in,
   `make survivors` runs the fifteen bench runs with a monitor that finds none of the five differences stored
