@@ -147,7 +147,8 @@ First round
        ``dens-1`` on base-7: 53.7 to 53.8% cell density in every band after
        placement, 54.8 to 55.3% after routing; the global route's last 4
        overflowing edges all lie in band B beside macro S1, and detailed
-       routing cleared them.
+       routing cleared them. Run ``dens-4`` on the base of ``96187a7``:
+       53.5 to 54.0% after placement, 55.3 to 55.6% after routing.
 
 The first round also checked and found sound the pins per edge, the wiring
 through the central gaps (300 to 490 crossing nets against about 1,500

@@ -106,7 +106,7 @@ mac-5    50e8577       SRAM LVS, deep      --             --               --   
 mac-6    50e8577       SRAM LVS, flat      --             --               --      --          --     stopped unfinished
 new-1    1fcaf5e [10]  three new runs      --             --               --      --          --     FAIL as they should
 mutpre   b69cda5       mutants, 12 runs    --             --               --      --          --     24 of 30 caught
-rt-2     96187a7       routed, extracted   +0.585         +0.439 (0)       +0.065  --          0      1.91 mm2, 61%
+rt-2     96187a7       routed, extracted   +0.585         +0.439 (0)       +0.065  19 edges    0      1.91 mm2, 61%
 chk-1    96187a7       own checks          --             --               --      --          --     all pass
 rarc-5   96187a7       reset-arc check     --             --               +0.700  --          --     PASS, 129 proved
 rarc-6   96187a7       reset arcs, ECO     --             --               +0.700  --          --     PASS, 129 proved
@@ -123,6 +123,7 @@ dens-3   96187a7       density, kit deck   --             --               --   
 corr-3   96187a7       timing correlation  --             +0.438 (0)       +0.065  --          --     one port over
 rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.065  --          0 [3]  mutants fail
 rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.065  --          0 [3]  2 checks fail
+dens-4   96187a7       density by band     --             --               --      19 edges    --     53.5-54.0% placed
 =======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -307,6 +308,8 @@ rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.06
   survivor and reads SIGNOFF OPEN on the mutants alone. eco-9: ``signoff run signoff/copper_dme_eco.toml
   --record``, whole; SIGNOFF OPEN on mutants and the frozen check. ci-18, ci-19: ``bash .ci/run`` with an
   empty ``HOME`` in fresh clones, pinned to cores 0 to 3.
+- dens-4: ``scripts/density_map.py`` on the placed and routed DEF of ``96187a7``: 53.5 to 54.0% by band after
+  placement, 55.3 to 55.6% after routing. Record in *Cell density and congestion by band*.
 - rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the
   record check passing against base-11's figures. Record in *Release 1.1 sign-off runs*.
 - rel-e5: ``signoff run signoff/copper_dme_eco.toml --release``, whole: SIGNOFF FAIL on the mutants and the
