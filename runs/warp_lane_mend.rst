@@ -97,3 +97,12 @@ Not checked again on this layout
   holds fix where the streams stand in ``warp_reset`` before its reset.
 - In the four-state simulator ``lane_cfg_reset`` shows the old fault as a stall, and only sign-off's bench
   shows the wrong warped beats.
+- The bench's lane-width check now asks only that LANE_TILES is settled when the first tile after a ``clk``
+  reset starts (no write in flight, none and no ``cfg_clk`` reset in the 8 cycles before). The 8 cycles are a
+  generous margin, not derived from the crossing's timing.
+- A correlation window cut short just before a warp window that finds both WW buffers full counts as not
+  buffered, in the model and in the RTL. A scratch program of that case passed on the mended RTL and stalled
+  on the old one, and is not among the committed runs; nor are scratch programs of a warp window tagged with a
+  later row and of L = 2 with the first columns of two rows lost, which behaved alike.
+- A frame in which no tile starts runs no fit, so it costs mesh row R−2 as well as the rows whose fits need
+  its tiles (*Copper-DME interface*, *Tile pairing and drops*). The mend does not change that.
