@@ -58,6 +58,12 @@ layout and finds none of the block's own. ``make kit-antenna`` (at ``cffde06``, 
 0 items in 64 minutes and passed, as run ``ant-2`` did by hand. The copy was made with KLayout's Python module (read the base, copy the
 one-gate cell in, insert one instance at (-300, 100) um, write).
 
+On the base laid out again at ``96187a7``, ``make kit-antenna LAYOUT_CPUS=0-7`` gave 0 items on its 31 rules in
+32 minutes and passed (run ``ant-4``)::
+
+  build/copper_dme/kit_decks/antenna.lyrdb: 31 rules, 0 items
+  DRC SUMMARY PASS
+
 Extra rules (run ``xdrc-1``)
 ----------------------------
 

@@ -124,6 +124,7 @@ corr-3   96187a7       timing correlation  --             +0.438 (0)       +0.06
 rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.065  --          0 [3]  mutants fail
 rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.065  --          0 [3]  2 checks fail
 dens-4   96187a7       density by band     --             --               --      19 edges    --     53.5-54.0% placed
+ant-4    96187a7       antenna, strict     --             --               --      --          0 [5]  as base-11
 =======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -310,6 +311,8 @@ dens-4   96187a7       density by band     --             --               --   
   empty ``HOME`` in fresh clones, pinned to cores 0 to 3.
 - dens-4: ``scripts/density_map.py`` on the placed and routed DEF of ``96187a7``: 53.5 to 54.0% by band after
   placement, 55.3 to 55.6% after routing. Record in *Cell density and congestion by band*.
+- ant-4: ``make kit-antenna`` on the GDS of ``96187a7``, eight threads, 32 minutes; 0 items. Record in *Kit
+  decks that sign-off leaves out*.
 - rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the
   record check passing against base-11's figures. Record in *Release 1.1 sign-off runs*.
 - rel-e5: ``signoff run signoff/copper_dme_eco.toml --release``, whole: SIGNOFF FAIL on the mutants and the

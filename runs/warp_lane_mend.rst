@@ -89,8 +89,8 @@ extra run, read SIGNOFF PASS.
 Not checked again on this layout
 --------------------------------
 
-- The kit's extra rules by name (runs ``xdrc-6``, ``lu-1`` to ``lu-6``) and the stricter antenna deck
-  (``ant-2``, ``ant-3``) ran on release 1.0's layout only. The band density map ran again (``dens-4``).
+- The kit's extra rules by name (runs ``xdrc-6``, ``lu-1`` to ``lu-6``) ran on release 1.0's layout only. The
+  stricter antenna deck (``ant-4``, 0 items) and the band density map (``dens-4``) ran again on this one.
 - The flow's output-port timing against sign-off was not timed apart again; the correlation script (run
   ``corr-3``) meets ``scan_out[1]`` among the 20 worst endpoints of one scene, 0.066 ns pessimistic, and exits 1.
 - The model's fits are instant, so no run reaches the new decision while a fit is deferred, and the bench's

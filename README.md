@@ -79,8 +79,10 @@ finds every layer but GatPoly under its minimum density, since the block carries
 check passed with a note that 540 of its 59,396 compare points rest on 20,000 random cycles rather than a
 proof; the project's own equivalence step proves the synthesized netlist equal to the RTL. Cell density is
 53.5 to 54.0% in each of the three logic bands after placement (run dens-4, record *Cell density and
-congestion by band*). The kit's extra rules by name and the stricter antenna deck ran on the earlier base's
-GDS (built at `d81d10d`, runs xdrc-6, lu-1 to lu-6, ant-2 and ant-3) and were not run again on this layout.
+congestion by band*). A stricter copy of the kit's antenna deck finds no violation on this GDS (run ant-4),
+and flagged an unprotected gate added to a copy of the earlier base's GDS and nothing else (run ant-3). The
+kit's extra rules by name ran on the earlier base's GDS (built at `d81d10d`, runs xdrc-6 and lu-1 to lu-6)
+and were not run again on this layout.
 
 ## Targets and results: ECO revision, 133 MHz
 
@@ -152,8 +154,7 @@ their records stay in `runs/`. The ECO revision changes no RTL.
   and both top metals under their minimum densities (Metal2 to Metal5 also in 20 of the 800 um windows each).
   The top fills the block's area (*Copper-DME integration notes*, *Fill and density*); the block's timing
   figures carry no fill.
-- The kit's extra DRC rules and the stricter antenna deck ran on release 1.0's layout and were not run
-  again on this one (see below).
+- The kit's extra DRC rules ran on release 1.0's layout and were not run again on this one (see below).
 - The SRAM macros' insides, which sign-off takes as the kit's black boxes: the kit's extra rules cover them
   inside release 1.0's GDS (run xdrc-6), and `make kit-macros` runs the kit's main DRC rules and its LVS on each
   macro's own GDS (runs mac-1, mac-2, at `a2c5640`). DRC gives 8 items in each macro, all the corners of one
