@@ -368,10 +368,9 @@ pairing error bit is set and one drop is counted. Tags are compared by row
 first, with the row distance taken modulo 1,024 as a signed 10-bit value (row
 a is later than row b when (a − b) mod 1,024 lies in 1 to 511), then by
 column. At a distance of exactly 512 the scan tile counts as the older one.
-A tile that was dropped on either stream therefore costs only itself. Its raw
-shift is missing from RS and enters the mesh fit as a rejected node. The next
-pairing decision follows two cycles after a release, and a tile start after a
-release comes 2 cycles later than it would have.
+A dropped tile's raw shift is missing from RS and enters the mesh fit as a
+rejected node. The next pairing decision follows two cycles after a release,
+and a tile start after a release comes 2 cycles later than it would have.
 
 The warp takes the warp windows in arrival order. It decides on W(R', c) when
 no fit is pending or running and either the engine has started a tile of a
@@ -381,6 +380,8 @@ a window. In the second case no later row can start until the warp lets
 ``rw_`` go on. If mesh rows R'−1, R' and R'+1 are all committed and still
 held in the FM ring, it warps the window. Otherwise it takes the window,
 sends nothing on ``wr_``, sets the warp-drop error bit and counts one drop.
+A window decided while ``rw_`` waits is dropped if its mesh rows are not yet
+committed, even if the row start that then follows would commit them.
 
 A fit runs at each row start. A frame in which no tile starts therefore runs
 no fit, so its mesh row R−2 is not committed, and every fit whose three rows

@@ -9,38 +9,28 @@ reference and the mesh nodes go east to the defect comparator. It is one flat bl
 SG13G2, with twelve SRAM macros. The base revision is built for 128 MHz (7.8125 ns); the 133 MHz revision
 (7.52 ns) is made by timing ECO rounds on the routed base.
 
-Neither revision is signed off at this release. The base's whole sign-off on the release's layout and
-benches (run base-11) reads SIGNOFF OPEN on the mutant score alone. An earlier whole run on the same layout
-and RTL (run base-10, at `796aa46`) read SIGNOFF PASS, because sign-off set one survivor aside there by its
-own rule and not in the later runs (see *What is open*). The ECO revision's verdict is SIGNOFF OPEN on the
-mutant score and on the frozen check, which sign-off cannot judge because the rounds had nothing to change
-(run eco-9).
-
 ![Routed base at release 1.1: macros in light grey; cells coloured by the unit whose registers they are wired to (orange loader, blue transform engine, purple peak fitter, green mesh fitter, red warp, yellow register file and bridge, cyan clock tree)](runs/copper_dme_routed.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the routed base's DEF (run base-11, built at `96187a7`).
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README. It mends two faults at the ports (record *Warp decision
-and lane width mended, and the base laid out again*). The warp now also decides on its oldest window when
-`rw_` waits on a full warp-buffer pair with no correlation window buffered, so a lost row, a restart or a tag
-ahead of the order no longer stops the block. The `clk` side holds the lane width from the first tile after
-a `clk` reset until the next one, so a `cfg_clk` reset alone no longer widens a narrow lane. Three bench runs
-cover the cases (`warp_reset`, `warp_lost_row`, `lane_cfg_reset`), and each failed on the RTL before the mend
-(run new-1).
+Release 1.1 is the commit that carries this README.
 
-The RTL freeze moved to `b69cda5`, and the base was laid out again by a new run from a clean worktree at
-`96187a7`, with the same flow as release 1.0 (synthesis at 7.52 ns, physical repair at 7.8125 ns, SRAM clock
-taps repeated, clock-tree buffers 550 um apart). The ECO revision was made again on it by `make eco` at the
-same commit. The later commits change benches, documents, sign-off records and the pending list, and none
-changes a layout input. The ECO rounds of `eco/` are the same scripts as before and run on the new base; no
-ECO patch or metal change of the earlier base exists. The alternative floorplan's script
-(`runs/floorplan_alt.tcl`, run fp-alt) stays outside the build and CI and runs at `9084fec`.
+- RTL: frozen at `b69cda5` (see *RTL freeze*).
+- Layout: the base was laid out at `96187a7` by a run from a clean worktree (run rt-2), and the ECO revision
+  was made on it by `make eco` at the same commit (run eco-r5). No later commit changes a layout input.
+- Sign-off: neither revision is signed off. The base reads SIGNOFF OPEN on the mutant score alone (run
+  base-11, at `a499373`); run base-10, at `796aa46` on the same layout and RTL, read SIGNOFF PASS, because
+  sign-off set one survivor aside there by its own rule and not in the later runs (see *What is open*). The
+  ECO revision reads SIGNOFF OPEN on the mutant score and on the frozen check (run eco-9, at `a499373`).
+  Under the release bars both fail (runs rel-b5 and rel-e5). Each verdict line stands below its table.
+- Record: *Warp decision and lane width mended, and the base laid out again* gives the change, its bench
+  runs and the layout run.
 
-Figures below name the run (see `runs/runs.rst`) and the commit it ran on. The continuous-integration command
-passed in a fresh clone at `a499373` in 18 minutes (run ci-19); the commits after it change only documents,
-run records and the pending list.
+Figures below name the run (see the run table, *Runs*) and the commit it ran on. The continuous-integration
+command passed in a fresh clone at `a499373` in 18 minutes (run ci-19); the commits after it change only
+documents, run records and the pending list.
 
 ## Targets and results: base revision, 128 MHz
 
@@ -211,3 +201,6 @@ equivalence) and the sign-off command `signoff`, with the IHP SG13G2 kit in `$PD
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 The level is flat, so flat timing across a hierarchy does not apply.
+
+The alternative floorplan's script (`runs/floorplan_alt.tcl`, run fp-alt) stays outside the build and CI and
+runs at `9084fec`.
