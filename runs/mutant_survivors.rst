@@ -178,8 +178,8 @@ The same survivors (4, 5, 12, 15, 27; control 96, 97, 105, 17 of 20) and the sam
 (``prlimit --cpu=20`` 54 times, ``--cpu=24`` 16 times); the five survivors' proof logs are empty. The item
 stays open as a tool item.
 
-Retries on the mended RTL (runs ``mutpre``, ``mut-16``, ``base-10``, ``base-11``)
-----------------------------------------------------------------------------------
+Retries on the mended RTL (runs ``mutpre``, ``mut-16``, ``base-10``, ``base-11``, ``mut-17``)
+-----------------------------------------------------------------------------------------------
 
 The RTL of ``b69cda5`` gives a new draw. It keeps the five survivors at the same points and adds two mutants
 in the new logic: the loader's buffer-empty term inverted (22) and the lane hold stuck open (107, control).
@@ -206,6 +206,13 @@ Sign-off's help says that this analysis may not finish on a large design, and th
 survivor. Whether it finished is the only difference seen between the runs, so the item stays open as a tool
 item. The monitor of ``make survivors`` over all fifteen runs finds no survivor's difference stored or read
 (run ``ci-19``).
+
+The mutant check alone was tried again with sign-off 1.6d at ``7b84a03`` (run ``mut-17``, ``--only mutants -j
+8``, 401 s). It drew the same 30 mutants, caught 25, set 11 aside and kept 4, 5, 12, 15 and 27 as survivors;
+every proof command still carries ``prlimit --cpu=20``::
+
+  OPEN  mutants      1 of 2 items passed, 401 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
 Probe of survivor 4: a hold before a window's last beat (run ``surv-2``)
 ------------------------------------------------------------------------

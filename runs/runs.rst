@@ -125,6 +125,7 @@ rel-b5   a499373 [11]  base release        +0.584 (0)     --               +0.06
 rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.065  --          0 [3]  2 checks fail
 dens-4   96187a7       density by band     --             --               --      19 edges    --     53.5-54.0% placed
 ant-4    96187a7       antenna, strict     --             --               --      --          0 [5]  as base-11
+mut-17   7b84a03       mutants, retry      --             --               --      --          --     25 of 30 caught
 =======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -311,6 +312,9 @@ ant-4    96187a7       antenna, strict     --             --               --   
   empty ``HOME`` in fresh clones, pinned to cores 0 to 3.
 - dens-4: ``scripts/density_map.py`` on the placed and routed DEF of ``96187a7``: 53.5 to 54.0% by band after
   placement, 55.3 to 55.6% after routing. Record in *Cell density and congestion by band*.
+- mut-17: ``signoff run signoff/copper_dme.toml --only mutants -j 8`` with sign-off 1.6d, the tool item tried
+  again: the same five survivors, each proof still run under ``prlimit --cpu=20``. Record in *Surviving
+  mutants: monitor over the bench runs*.
 - ant-4: ``make kit-antenna`` on the GDS of ``96187a7``, eight threads, 32 minutes; 0 items. Record in *Kit
   decks that sign-off leaves out*.
 - rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the

@@ -118,7 +118,7 @@ their records stay in `runs/`. The ECO revision changes no RTL.
   setting, so the item is listed as a tool item. The fifth (15) is set aside by sign-off's own rule in some
   runs and not in others on the same RTL: in run base-10 it was set aside and the check passed with 26 of 30,
   while the mutant check alone at the same commit (run mut-16), CI (ci-18, ci-19), base-11, eco-9, rel-b5 and
-  rel-e5 kept it as a survivor. Run again with sign-off 1.6d (runs mut-7, mut-9 to mut-16), the draw held the same
+  rel-e5 kept it as a survivor. Run again with sign-off 1.6d (runs mut-7, mut-9 to mut-17), the draw held the same
   five survivors, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). The draw on the
   RTL of `b69cda5` adds two mutants in the new logic, which the runs added with it catch. Standing in,
   `make survivors` runs the fifteen bench runs with a monitor that finds none of the five differences stored
