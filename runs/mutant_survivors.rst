@@ -214,6 +214,9 @@ every proof command still carries ``prlimit --cpu=20``::
   OPEN  mutants      1 of 2 items passed, 401 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
+CI at ``cf0057d`` (run ``ci-20``) read the same score, and the monitor of ``make survivors`` again found no
+difference stored or read, its self-test failing as it must.
+
 Probe of survivor 4: a hold before a window's last beat (run ``surv-2``)
 ------------------------------------------------------------------------
 

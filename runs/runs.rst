@@ -126,6 +126,7 @@ rel-e5   886e449 [11]  ECO release         --             +0.438 (0)       +0.06
 dens-4   96187a7       density by band     --             --               --      19 edges    --     53.5-54.0% placed
 ant-4    96187a7       antenna, strict     --             --               --      --          0 [5]  as base-11
 mut-17   7b84a03       mutants, retry      --             --               --      --          --     25 of 30 caught
+ci-20    cf0057d       CI command          --             --               --      --          --     passed, 1021 s
 =======  ============  ==================  =============  ===============  ======  ==========  =====  ===================
 
 - syn-1: ``tools/size_sweep.sh``, the four unit counts; record in *Mesh node unit count from trial
@@ -315,6 +316,8 @@ mut-17   7b84a03       mutants, retry      --             --               --   
 - mut-17: ``signoff run signoff/copper_dme.toml --only mutants -j 8`` with sign-off 1.6d, the tool item tried
   again: the same five survivors, each proof still run under ``prlimit --cpu=20``. Record in *Surviving
   mutants: monitor over the bench runs*.
+- ci-20: ``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``cf0057d``, pinned to cores 0 to 3; the
+  same 25 of 30 mutants, the survivor monitor and its self-test as in ci-19.
 - ant-4: ``make kit-antenna`` on the GDS of ``96187a7``, eight threads, 32 minutes; 0 items. Record in *Kit
   decks that sign-off leaves out*.
 - rel-b5: ``signoff run signoff/copper_dme.toml --release``, whole: SIGNOFF FAIL on the mutants alone, the

@@ -29,8 +29,8 @@ Release 1.1 is the commit that carries this README.
   runs and the layout run.
 
 Figures below name the run (see the run table, *Runs*) and the commit it ran on. The continuous-integration
-command passed in a fresh clone at `a499373` in 18 minutes (run ci-19); the commits after it change only
-documents, run records and the pending list.
+command passed in a fresh clone at `cf0057d` in 17 minutes (run ci-20); the commits after it change only
+run records, the pending list and this README.
 
 ## Targets and results: base revision, 128 MHz
 
@@ -50,10 +50,10 @@ extracted from the layout.
 | outline | at most 4,800,000 um2 die; rectangle 1.2:1, 52% start | 4,787,570 um2 die | base-11 goal, `make check-floorplan` (chk-1), 96187a7 | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | base-11 routing, `make check-floorplan` (chk-1), 96187a7 | met |
 | cells | first estimate about 35,000; corrected plan 71,000 at RTL freeze (sign-off allows 1.5 times) | 70,371 synthesized, 85,718 placed | base-11, a499373 | met against the corrected plan; the estimate left out the mesh state in registers, the CORDIC pipeline and the warp's interpolation |
-| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-19), a499373 | met |
+| equivalence | synthesized and placed netlists proved equal to the RTL | proved (EQUIVALENT, both steps) | CI (ci-20), cf0057d | met |
 | power | none set | 102.9 mW on the workload | base-11, a499373 | recorded |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | base-11, a499373 | met |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); 86.7% (26 of 30) in base-10 | base-11, a499373; base-10, 796aa46; rel-b5, a499373 | open, a tool item in `signoff/pending`; the own survivor check stands in (make survivors in ci-19) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20); 86.7% (26 of 30) in base-10 | base-11, a499373; base-10, 796aa46; rel-b5, a499373 | open, a tool item in `signoff/pending`; the own survivor check stands in (make survivors in ci-20) |
 | flow against sign-off | within about 50 ps on the 20 worst paths | within 1.0 ps on the 20 worst register and macro endpoints of all eight scenes; one output port among them (`scan_out[1]`, func fast setup) 0.066 ns pessimistic, so the script exits 1 | corr-3 (on the ECO revision's layout, equal to this one), 96187a7 | met on register and macro paths; open at the ports |
 | reset arcs (review finding S3) | through the asynchronous clear arcs: hold at ports and crossings and setup on crossings at least 0 ns; a port path that misses only through a register proved cleared through D | hold +0.700 ns, crossing setup +0.946 ns; port paths up to 3.043 ns late at the slow corner, all 129 registers behind them proved | rarc-5, own check of 96187a7 on its layout | met in the functional mode; scan shift not judged |
 
@@ -117,12 +117,12 @@ their records stay in `runs/`. The ECO revision changes no RTL.
   and 27) are each left undecided by sign-off's proof, which stops at 20 CPU seconds whatever the patience
   setting, so the item is listed as a tool item. The fifth (15) is set aside by sign-off's own rule in some
   runs and not in others on the same RTL: in run base-10 it was set aside and the check passed with 26 of 30,
-  while the mutant check alone at the same commit (run mut-16), CI (ci-18, ci-19), base-11, eco-9, rel-b5 and
+  while the mutant check alone at the same commit (run mut-16), CI (ci-18 to ci-20), base-11, eco-9, rel-b5 and
   rel-e5 kept it as a survivor. Run again with sign-off 1.6d (runs mut-7, mut-9 to mut-17), the draw held the same
   five survivors, and with the bench's `seconds` entry raised the limit stayed (probe mut-8). The draw on the
   RTL of `b69cda5` adds two mutants in the new logic, which the runs added with it catch. Standing in,
   `make survivors` runs the fifteen bench runs with a monitor that finds none of the five differences stored
-  or read (record *Surviving mutants: monitor over the bench runs*; run ci-19). That check covers the bench's
+  or read (record *Surviving mutants: monitor over the bench runs*; run ci-20). That check covers the bench's
   inputs only, and is not a proof. At a release only the design's own twelve runs count, and they catch 25
   of 30.
 - The ECO revision's frozen check: the rounds changed nothing, so there is no changed layout for sign-off to
